@@ -40,3 +40,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_flat_field_gpix_per_s"
 min = 1.06
+
+# Outline fixed at RTL freeze: 135.648 x 135.000 um die from the placed netlist at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 18312
+max = 18313

@@ -90,3 +90,9 @@ min = 1.06                          # 1.06 Gpixel/s per slice with every pixel i
 [[goal]]
 figure = "bench_max_pixel_latency_cycles"
 max = 22                            # constant pixel-in to false-color-out latency
+
+# Outline fixed at RTL freeze: 625.536 x 311.040 um die, two rows of four slices, channels of 10.39 and 8.64 um
+[[goal]]
+figure = "die_area_um2"
+min = 194566
+max = 194567
