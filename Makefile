@@ -162,12 +162,17 @@ model:
 units:
 	bash tests/unit/run_units.sh
 
-# The testbench runs under the sign-off command, at both levels, exactly as
-# sign-off builds it
-BENCH_CHECKS ?= lock,design,bench
+# The testbench and its coverage run under the sign-off command, at both
+# levels, exactly as sign-off builds them
+BENCH_CHECKS ?= lock,design,bench,coverage
 
-bench: $(SRAM_RUN_LIB)
+.PHONY: bench-top bench-slice
+bench: bench-top bench-slice
+
+bench-top: $(SRAM_RUN_LIB)
 	signoff run signoff/hga_top.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_top -j $(THREADS)
+
+bench-slice: $(SRAM_RUN_LIB)
 	signoff run signoff/hga_slice.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_slice -j $(THREADS)
 
 mutants: $(SRAM_RUN_LIB)

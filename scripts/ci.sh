@@ -43,14 +43,17 @@ step_fails() {
 # The three lanes share no build stage, so they run side by side on the
 # 15 cores: 6 + 6 + 2 threads.
 
-# Testbench under sign-off at both levels, then its mutants
+# Testbench and coverage of the top, then the mutants of the top's draw,
+# which spans the RTL of both levels
 lane_bench() {
-    step bench        make bench THREADS=6 BUILD=$BUILD
+    step bench_top    make bench-top THREADS=6 BUILD=$BUILD
     step mutants      make mutants THREADS=6 BUILD=$BUILD
 }
 
 # Slice through global placement, its equivalence with the RTL, the
-# floorplan check with its bad input, and the early sign-off of both levels
+# floorplan check with its bad input, the early sign-off of both levels,
+# then the testbench and coverage at the slice's level. The layout steps
+# end well before the mutants, so the slice's bench waits for them here.
 lane_layout() {
     step place_slice  make place-slice THREADS=6 BUILD=$BUILD
     step equiv_slice  make equiv-slice THREADS=6 BUILD=$BUILD EQ_NETLIST=$BUILD/hga_slice/placed.v
@@ -58,6 +61,7 @@ lane_layout() {
     step_fails floorplan_bad  make check-floorplan-bad THREADS=6 BUILD=$BUILD
     step early_slice  make early-slice THREADS=6 BUILD=$BUILD
     step early_top    make early-top THREADS=6 BUILD=$BUILD
+    step bench_slice  make bench-slice THREADS=6 BUILD=$BUILD
 }
 
 # Reference model and unit benches
@@ -77,7 +81,7 @@ wait
 echo
 passed=$(grep -l '^PASS' "$LOGS"/*.result | wc -l)
 failed=$(grep -l '^FAIL' "$LOGS"/*.result | wc -l)
-expected=10
+expected=11
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps left a result"
     failed=$((expected - passed))
