@@ -36,10 +36,13 @@ endef
 # =============================================================================
 
 # One session for each check, corner and mode. Each SPEF may hold @CORNER@.
+# Revision B is timed with its own copy of the top's constraints
+TOP_SDC_DIR ?= constraints
+
 FLAT_ENV = LEF_FILES="$(LEF_FILES)" \
            SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
-           SLICE_SPEF="$(SLICE_SPEF)" TOP_SPEF="$(TOP_SPEF)"
-FLAT_INPUTS = $(SLICE_NETLIST) $(TOP_NETLIST) $(SRAM_RUN_LIB) $(wildcard constraints/hga_top.*.sdc) \
+           SLICE_SPEF="$(SLICE_SPEF)" TOP_SPEF="$(TOP_SPEF)" TOP_SDC_DIR=$(TOP_SDC_DIR)
+FLAT_INPUTS = $(SLICE_NETLIST) $(TOP_NETLIST) $(SRAM_RUN_LIB) $(wildcard $(TOP_SDC_DIR)/hga_top.*.sdc) \
               scripts/flat_design.tcl
 
 flat_part = $(word $(1),$(subst _, ,$*))
@@ -221,8 +224,11 @@ ir-sum-bad:
 # All checks
 # =============================================================================
 
-OWN_CHECKS := flat-timing clock-insertion scan-shift-slice scan-shift-top xprop \
-              measure-slice measure-top ir-sum
+# The layout checks read the routed netlists alone. ir-sum reads both
+# levels' sign-off reports, so it runs after those runs.
+OWN_LAYOUT_CHECKS := flat-timing clock-insertion scan-shift-slice scan-shift-top xprop \
+                     measure-slice measure-top
+OWN_CHECKS        := $(OWN_LAYOUT_CHECKS) ir-sum
 
 # Each bad case passes here when its check fails on it
 OWN_BAD_CASES := flat-timing-bad clock-insertion-bad scan-shift-bad xprop-bad \
@@ -241,9 +247,12 @@ define run_checks
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 endef
 
-.PHONY: own-checks own-checks-bad
+.PHONY: own-checks own-layout-checks own-checks-bad
 own-checks:
 	$(call run_checks,$(OWN_CHECKS),pass)
+
+own-layout-checks:
+	$(call run_checks,$(OWN_LAYOUT_CHECKS),pass)
 
 own-checks-bad:
 	$(call run_checks,$(OWN_BAD_CASES),fail)

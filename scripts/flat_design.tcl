@@ -33,7 +33,11 @@ if {!$parasitics && ($::env(TOP_SPEF) ne "" || $::env(SLICE_SPEF) ne "")} {
 }
 set ::clock_tree_built $parasitics
 set ::sdc_mode $mode
-read_sdc constraints/hga_top.$mode.sdc
+set sdc_dir constraints
+if {[info exists ::env(TOP_SDC_DIR)] && $::env(TOP_SDC_DIR) ne ""} {
+    set sdc_dir $::env(TOP_SDC_DIR)
+}
+read_sdc $sdc_dir/hga_top.$mode.sdc
 
 # The SRAMs sit inside the slices, whose own constraints give their typical
 # view its 10% derate. The top's constraints have no SRAM, so the derate is
