@@ -19,6 +19,7 @@ SIMULATION_VERSION  := $(shell $(POPPY) --version 2>/dev/null)
 
 # Scripts behind each recipe, for the input stamps
 SYNTHESIS_SCRIPTS   := tools/synth.tcl tools/tools.mk
+HIERARCHY_SCRIPTS   := tools/synth_hierarchy.tcl tools/tools.mk
 EQUIVALENCE_SCRIPTS := tools/eqcheck/make_job.py tools/tools.mk
 
 # =============================================================================
@@ -30,6 +31,21 @@ define synthesize
 	@mkdir -p $(2)
 	@rm -f $(2)/synth.v
 	nice $(GATESYN) tools/synth.tcl -top $(1) -out $(2) -sdc $(3) \
+	    $(addprefix -lib ,$(SS_LIBS) $(6) $(SRAM_LIB)) \
+	    $(foreach cell,$(SYNTH_DONT_USE),-dont_use '$(cell)') \
+	    $(addprefix -param ,$(4)) $(addprefix -blackbox ,$(5)) \
+	    -threads $(THREADS) -- $(RTL_FILES) > $(2)/synth.log 2>&1 \
+	    || { tail -n 20 $(2)/synth.log; exit 1; }
+	@grep -h '\[FLOW-040\]' $(2)/synth.log
+endef
+
+# $(call synthesize_hierarchy,TOP,FOLDER,SDC,PARAMETERS,BLACK_BOXES,EXTRA_LIBS)
+# The same synthesis with every module instance kept, for the cell counts by
+# unit. Its netlist is for counting only and goes no further.
+define synthesize_hierarchy
+	@mkdir -p $(2)
+	@rm -f $(2)/cells_by_unit.rpt
+	nice $(GATESYN) tools/synth_hierarchy.tcl -top $(1) -out $(2) -sdc $(3) \
 	    $(addprefix -lib ,$(SS_LIBS) $(6) $(SRAM_LIB)) \
 	    $(foreach cell,$(SYNTH_DONT_USE),-dont_use '$(cell)') \
 	    $(addprefix -param ,$(4)) $(addprefix -blackbox ,$(5)) \
