@@ -194,3 +194,4 @@ signoff:
 
 include flow/flow.mk
 include flow/own_checks.mk
+include flow/tables.mk

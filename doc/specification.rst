@@ -760,26 +760,164 @@ The resets and the crossings are bounded by a maximum delay of one core period
 10. Sizing
 ==========
 
-The planned and measured sizes are given in the following table. The sign-off
-ceilings are twice the planned counts, and the slice's 53% utilization counts
-cells and macros over the core. At 0.13 µm2 a cell the slice's cells take about
-3,510 µm2 and its macros 2,247 µm2.
+The statement of work estimates 27,000 cells for a slice and 12,000 for the
+top, 228,000 cells and 64 macros in all, and the sign-off ceilings are twice
+these estimates (54,000 and 24,000 cells). Every ``NUM_SEGMENTS`` that the
+specification allows leaves the slice far above its estimate (*Synthesis trial
+of the segment count*), so ``NUM_SEGMENTS`` is 16, the smallest. The
+linearizer table then holds 16 entries of 69 flops. No function is cut and no
+logic is added to meet a count. The plan is corrected to the measured sizes
+instead (section 10.3).
 
-=========================== ============ ============ ==================================================
-Figure                      Planned      Ceiling      Measured
-=========================== ============ ============ ==================================================
-``NUM_SEGMENTS``            32           16 to 64     16, nearest the plan in the trial synthesis
-slice cells                 27,000       54,000       42,305 synthesized, 45,254 placed
-top cells, slices excluded  12,000       24,000       4,752 synthesized, 12,082 placed
-placed cells in all         228,000                   374,114
-SRAM macros                 64
-linearizer table flops      69 a segment              follows ``NUM_SEGMENTS``
-=========================== ============ ============ ==================================================
+The figures of this section come from the runs in the following table.
 
-``NUM_SEGMENTS`` is chosen after the first synthesis to bring the whole block
-nearest 228,000 cells and is checked again on the placed count, because repair
-and scan add cells after synthesis. The run that sets it is recorded with the
-other runs (*Sorocaba-HGA design review*, R9).
+====== ========================================== =================================================
+Run    Command                                    Input
+====== ========================================== =================================================
+C1     ``make cells-by-unit``                     working tree after commit ``557fc25``, RTL as
+                                                  frozen at ``54d0584``, ``NUM_SEGMENTS`` 16
+C2     ``make cells-by-kind``                     the routed slice (working tree after
+                                                  ``3821d59``) and the routed top (``ff72e43``),
+                                                  the databases of both whole sign-off runs
+S1     ``signoff run signoff/hga_slice.toml``     the routed slice of C2
+T1     ``signoff run signoff/hga_top.toml``       the routed top of C2
+====== ========================================== =================================================
+
+10.1 Cells by unit
+------------------
+
+Run C1 synthesizes each level with every module instance kept and the flow's
+settings otherwise. Logic is optimized across the unit borders and then
+grouped back into the units, so the totals are exactly those of the flat
+synthesis (42,920 and 4,765 cells), and each unit's count is its share of that
+netlist. The top takes the slice as a black box, as in the flow. Counts
+include each unit's children and exclude the SRAM macros. The slice's units
+are listed in the following table.
+
+============================== ======================== ========== ========= ========
+Unit                           Module                   Cells      Flops     Share
+============================== ======================== ========== ========= ========
+``u_pixel_path``               ``hga_pixel_path``       24,492     4,298     57.1%
+``u_pixel_path/u_input``       ``hga_slice_input``      38         32        0.1%
+``u_pixel_path/u_upsampler``   ``hga_chroma_upsampler`` 401        194       0.9%
+``u_pixel_path/u_matrix``      ``hga_color_matrix``     6,594      830       15.4%
+``u_pixel_path/u_linearizer``  ``hga_linearizer``       10,319     2,142     24.0%
+``.../u_linearizer/u_table``   ``hga_lin_table``        2,597      1,104     6.1%
+``u_pixel_path/u_containment`` ``hga_containment``      3,926      474       9.1%
+``u_pixel_path/u_luminance``   ``hga_luminance``        1,822      293       4.2%
+``u_pixel_path/u_false_color`` ``hga_false_color``      1,244      333       2.9%
+``u_stats``                    ``hga_stats``            13,296     4,189     31.0%
+``u_stats/u_prep``             ``hga_stats_prep``       5,938      1,452     13.8%
+``u_stats/u_hist_engine``      ``hga_update_engine``    1,264      526       2.9%
+``u_stats/u_error_engine``     ``hga_update_engine``    1,273      540       3.0%
+``u_stats/u_wave_engine``      ``hga_update_engine``    1,547      727       3.6%
+``u_stats/u_readout``          ``hga_readout_engine``   2,102      681       4.9%
+``u_stats/u_frame_stats``      ``hga_frame_stats``      980        221       2.3%
+``u_stats/u_control``          ``hga_frame_control``    128        41        0.3%
+``u_config``                   ``hga_slice_config``     3,673      829       8.6%
+slice level and root gate      ``hga_slice``            1,459      2         3.4%
+**Slice**                                               **42,920** **9,318** **100%**
+============================== ======================== ========== ========= ========
+
+The slice level holds ``rst_q``, ``en_q``, the root gate and 1,455 other
+cells, 1,374 of them inverters. The top's own units are listed in the next
+table.
+
+======================== ======================= ========= ========= ========
+Unit                     Module                  Cells     Flops     Share
+======================== ======================= ========= ========= ========
+``u_readout_arbiter``    ``hga_readout_arbiter`` 1,351     286       28.4%
+``u_cfg_broadcast``      ``hga_cfg_broadcast``   613       171       12.9%
+``u_metadata``           ``hga_metadata``        536       264       11.2%
+``u_pixel_io``           ``hga_pixel_io``        512       496       10.7%
+``u_reg_frontend``       ``hga_reg_frontend``    292       139       6.1%
+``u_reg_responder``      ``hga_reg_responder``   223       88        4.7%
+``u_reset_sync``         ``hga_reset_sync``      17        14        0.4%
+top level                ``hga_top``             1,221     0         25.6%
+**Top, slices excluded**                         **4,765** **1,458** **100%**
+======================== ======================= ========= ========= ========
+
+The top level's own cells are almost all inverters (1,154 of 1,221).
+
+10.2 Routed cells by kind
+-------------------------
+
+Run C2 counts the components of each routed DEF with
+``scripts/cells_by_kind.py``. A component takes the first kind whose instance
+name and master both match, in the order of the following table, and one that
+matches no kind stops the count. The placed count is that of sign-off (S1
+and T1 give the same counts). The floorplan measurement scripts count 30 and
+24 fewer, because they leave out tie cells.
+
+==================== ========================================= ============== ========== ==========
+Kind                 Instance name                             Master         Slice      Top
+==================== ========================================= ============== ========== ==========
+tie cells            any                                       ``TIEHI``,     30         24
+                                                               ``TIELO``
+synthesis logic      ``_123_``, numbered by synthesis          any            33,410     3,294
+scan flops           RTL register name with ``$_``             ``SDFH``       9,318      1,458
+clock gates          ``*.u_icg``                               ``ICG``        4          0
+clock tree buffers   ``clkbuf_*``, ``clk_root``,               ``BUF``        282        159
+                     ``clk_centre``, ``clk_branch_*``,
+                     ``clk_leaf_*``
+hold buffers         ``hold*``                                 ``BUF``        1,398      1,513
+port buffers         ``input*``, ``output*``, ``port_buffer*`` ``BUF``        317        294
+repair buffers       ``rebuffer*``, ``load_slew*``,            ``BUF``,       2,523      6,575
+                     ``max_length*``, ``split*``, ``wire*``    ``INV``
+**Placed cells**                                                              **47,282** **13,317**
+taps and end caps    ``TAP_TAPCELL_ROW_*``, ``PHY_EDGE_ROW_*`` ``TAPCELL``    2,180      5,928
+fill                 ``FILLER_*``                              ``FILLER*``    259,379    1,121,590
+==================== ========================================= ============== ========== ==========
+
+Taps, end caps and fill are not counted, nor the 8 SRAMs of the slice and the
+8 slices of the top. Layout adds 4,362 cells (10.2%) to the synthesized slice
+and 8,552 to the top, 6,575 of them repair buffers on the long wires between
+the slices and the edge strips.
+
+10.3 Corrected plan
+-------------------
+
+The corrected plan takes each level's routed count, rounded up to the next
+hundred, as shown in the following table. The ceilings are not changed, and
+the slice's corrected plan uses 88% of its ceiling.
+
+=============================== ========== ========= =========== ======== =========
+Figure                          Statement  Corrected Synthesized Routed   Ceiling
+                                of work    plan      (C1)        (C2)
+=============================== ========== ========= =========== ======== =========
+slice cells                     27,000     47,300    42,920      47,282   54,000
+top cells, slices excluded      12,000     13,400    4,765       13,317   24,000
+cells in all, 8 slices and top  228,000    391,800   348,125     391,573
+SRAM macros                     64         64        64          64
+=============================== ========== ========= =========== ======== =========
+
+The first estimate was low for the slice, and three causes account for the
+difference.
+
+* The arithmetic is wide. The pixel path holds 57% of the slice's cells. The
+  linearizer forms two products a component for three components (7,722
+  cells besides its table), the matrix nine 16 x 14-bit products (6,594) and
+  containment two constant 3 x 3 matrices on 24-bit components (3,926). The
+  statistics preparation adds the HLG gain with its three products (one
+  16 x 8-bit, two 24 x 16-bit) and the bin, tile and band arithmetic
+  (5,938). The three update engines with their forwarding take 4,084 cells
+  together and the readout 2,102.
+* Registers are many and cost two cells each. The pixel path has 19 register
+  stages in the slice and carries three components of up to 24 bits, and the
+  configuration keeps shadow and working copies, so the slice has 9,318
+  flops. The ASAP7 flops that have a scan twin drive an inverted output only,
+  and registers keep their RTL polarity, so synthesis adds 9,838 inverters,
+  about one a flop.
+* Layout adds 4,520 buffers (2,523 for repair, 1,398 for hold at the fast
+  corner, 317 at the ports and 282 in the clock tree) and 28 tie cells, and
+  removes 186 cells of the synthesized netlist, 10.2% more in all.
+
+The segment count cannot close the gap. At 16 segments the table is 2,597
+cells, and the slice has 40,323 cells without it. The cells are also larger
+than planned: the routed slice takes 7,554 µm2 (S1), 0.160 µm2 a cell against
+the 0.13 µm2 of the first plan. The outline was set from the placed netlist
+for this reason (section 7.3). The top's own logic is well under its estimate,
+and 64% of its routed cells are buffers that layout added.
 
 11. Scan
 ========

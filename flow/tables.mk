@@ -1,0 +1,60 @@
+# -----------------------------------------------------------------------------
+# tables.mk : cell counts and pin map for the documents
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Cells by unit, synthesis with the hierarchy kept
+# =============================================================================
+
+SLICE_UNITS_DIR := $(SLICE_DIR)/hierarchy
+TOP_UNITS_DIR   := $(TOP_DIR)/hierarchy
+
+$(SLICE_UNITS_DIR)/synth.inputs: $(RTL_FILES) $(HIERARCHY_SCRIPTS) $(SS_LIBS) $(SRAM_LIB) $(SLICE_SDC) FORCE
+	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_PARAMETERS) $(SYNTH_DONT_USE))
+
+$(SLICE_DIR)/cells_by_unit.rpt: $(SLICE_UNITS_DIR)/synth.inputs
+	$(call synthesize_hierarchy,hga_slice,$(SLICE_UNITS_DIR),constraints/hga_slice.func.sdc,$(SLICE_PARAMETERS),,)
+	cp $(SLICE_UNITS_DIR)/cells_by_unit.rpt $@
+
+# The slice is a black box here, as in the top's own synthesis
+$(TOP_UNITS_DIR)/synth.inputs: $(RTL_FILES) $(HIERARCHY_SCRIPTS) $(SS_LIBS) $(SRAM_LIB) $(TOP_SDC) $(SLICE_VIEW) FORCE
+	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_VIEW) $(SYNTH_DONT_USE))
+
+$(TOP_DIR)/cells_by_unit.rpt: $(TOP_UNITS_DIR)/synth.inputs
+	$(call synthesize_hierarchy,hga_top,$(TOP_UNITS_DIR),constraints/hga_top.func.sdc,,hga_slice,$(SLICE_VIEW))
+	cp $(TOP_UNITS_DIR)/cells_by_unit.rpt $@
+
+.PHONY: cells-by-unit
+cells-by-unit: $(SLICE_DIR)/cells_by_unit.rpt $(TOP_DIR)/cells_by_unit.rpt
+
+# =============================================================================
+# Routed cells by kind
+# =============================================================================
+
+# The routed DEFs of another build folder may be named instead
+KIND_SLICE_DEF ?= $(SLICE_DIR)/final.def
+KIND_TOP_DEF   ?= $(TOP_DIR)/final.def
+
+$(SLICE_DIR)/cells_by_kind.rpt: $(KIND_SLICE_DEF) scripts/cells_by_kind.py
+	@mkdir -p $(@D)
+	python3 scripts/cells_by_kind.py --def $(KIND_SLICE_DEF) > $@ || { rm -f $@; exit 1; }
+
+$(TOP_DIR)/cells_by_kind.rpt: $(KIND_TOP_DEF) scripts/cells_by_kind.py
+	@mkdir -p $(@D)
+	python3 scripts/cells_by_kind.py --def $(KIND_TOP_DEF) > $@ || { rm -f $@; exit 1; }
+
+.PHONY: cells-by-kind
+cells-by-kind: $(SLICE_DIR)/cells_by_kind.rpt $(TOP_DIR)/cells_by_kind.rpt
+
+# =============================================================================
+# Pin map of the top
+# =============================================================================
+
+PIN_MAP_DEF ?= $(TOP_DIR)/final.def
+
+$(TOP_DIR)/pin_map.rst: $(PIN_MAP_DEF) scripts/pin_map.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_map.py --def $(PIN_MAP_DEF) > $@ || { rm -f $@; exit 1; }
+
+.PHONY: pin-map
+pin-map: $(TOP_DIR)/pin_map.rst
