@@ -172,3 +172,4 @@ check-floorplan-bad: $(SLICE_DIR)/flipped_sram.def
 
 -include flow/backend_slice.mk
 -include flow/backend_top.mk
+-include flow/backend_eco.mk

@@ -1,0 +1,112 @@
+# -----------------------------------------------------------------------------
+# hga_top_eco.toml : sign-off configuration of revision B
+# -----------------------------------------------------------------------------
+include = "signoff/hga_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/hga_top/synth.v"
+def   = "build/hga_top_eco/final.def"
+gds   = "build/hga_top_eco/final.gds"
+
+# The ECO starts from the base's routed layout. The readout pins move to
+# the south edge, so pins and pin order are not kept.
+[frozen]
+start  = "build/hga_top/routed.def"
+keep   = ["ports", "logic", "clock_tree", "outline"]
+reason = "revision B moves the readout stream to the south edge on the routed top; the clock tree, the slices and the outline are frozen"
+
+[[mode]]
+name = "func"
+sdc  = ["build/hga_top_eco/constraints/hga_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/hga_top_eco/constraints/hga_top.shift.sdc"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+lib   = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
+
+[[macro]]
+name = "hga_slice"
+lef  = "build/hga_slice/views/hga_slice.lef"
+gds  = "build/hga_slice/final.gds"
+lib  = { slow = "build/hga_slice/views/hga_slice_ss.lib", typical = "build/hga_slice/views/hga_slice_tt.lib", fast = "build/hga_slice/views/hga_slice_ff.lib" }
+
+# Budgets that the specification leaves to the block: scan ports in
+# functional mode, and every functional port while scan shifts
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Revision B's budgets: false color at 489 ps, and the readout stream at
+# the south edge with 470 ps, ro_ready as input
+[[timing.port]]
+name      = "fc_*"
+modes     = ["func"]
+output_ns = [0.0, 0.489]
+
+[[timing.port]]
+name      = "ro_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# Top-level cells that the ECO adds, resizes or moves
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_resized + cells_moved"
+max    = 1500
+
+# Scan is swapped in after the floorplan and stitched after placement, so
+# the RTL has its scan ports tied off
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after placement"
+
+# Clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.u_core_sync.meta"]
+modes  = ["func"]
+reason = "the core reset pin is sampled by its own two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reset_sync.u_reg_sync.meta"]
+modes  = ["func"]
+reason = "the register-port reset pin is sampled by its own two-flop synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_frontend.req_level", "u_reg_responder.ack_level"]
+reason = "four-phase handshake levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_frontend.hold_we", "u_reg_frontend.hold_addr", "u_reg_frontend.hold_wdata"]
+reason = "held stable while req_level is high; the core loads them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_responder.result_err", "u_reg_responder.result_rdata"]
+reason = "held stable while ack_level is high; the front end loads them only after its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_slice_*.meta_maxcll[14]", "u_slice_*.meta_maxcll[15]"]
+reason = "tied low inside each slice, because MaxCLL never exceeds 16,383 cd/m2"
