@@ -195,3 +195,8 @@ signoff:
 include flow/flow.mk
 include flow/own_checks.mk
 include flow/tables.mk
+
+# Views of both revisions for chip integration: GDS, LEF, Liberty of the
+# slice at each corner, netlists, SPEF for each corner and SDC for each mode
+.PHONY: handoff
+handoff: handoff-slice handoff-top handoff-top-eco

@@ -86,6 +86,10 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/hga_slice.lef $(foreach corner,ss tt ff,$(SLI
 # Hand-off
 # =============================================================================
 
+# The kit has one set of extraction rules, so each corner's SPEF is the same
+# extraction under the corner's name
+HANDOFF_CORNERS := ss tt ff
+
 SLICE_HANDOFF_FILES := $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_VIEW_FILES) $(SLICE_SDC)
 
 $(SLICE_HANDOFF)/SHA256SUMS: $(SLICE_HANDOFF_FILES)
@@ -93,9 +97,9 @@ $(SLICE_HANDOFF)/SHA256SUMS: $(SLICE_HANDOFF_FILES)
 	@mkdir -p $(SLICE_HANDOFF)
 	cp $(SLICE_DIR)/final.gds  $(SLICE_HANDOFF)/hga_slice.gds
 	cp $(SLICE_DIR)/final.v    $(SLICE_HANDOFF)/hga_slice.v
-	cp $(SLICE_DIR)/final.spef $(SLICE_HANDOFF)/hga_slice.spef
+	for corner in $(HANDOFF_CORNERS); do cp $(SLICE_DIR)/final.spef $(SLICE_HANDOFF)/hga_slice_$$corner.spef; done
 	cp $(SLICE_VIEW_FILES) $(SLICE_SDC) $(SLICE_HANDOFF)/
-	cd $(SLICE_HANDOFF) && sha256sum $(sort $(notdir $(SLICE_VIEW_FILES) $(SLICE_SDC))) hga_slice.gds hga_slice.v hga_slice.spef > SHA256SUMS
+	cd $(SLICE_HANDOFF) && sha256sum $(sort $(notdir $(SLICE_VIEW_FILES) $(SLICE_SDC))) hga_slice.gds hga_slice.v hga_slice_*.spef > SHA256SUMS
 
 # =============================================================================
 # Picture

@@ -96,10 +96,10 @@ $(TOP_HANDOFF)/SHA256SUMS: $(TOP_FINAL_FILES) $(TOP_DIR)/final.gds
 	cp $(TOP_DIR)/final.gds       $(TOP_HANDOFF)/hga_top.gds
 	cp $(TOP_DIR)/hga_top.lef     $(TOP_HANDOFF)/hga_top.lef
 	cp $(TOP_DIR)/final.v         $(TOP_HANDOFF)/hga_top.v
-	cp $(TOP_DIR)/final.spef      $(TOP_HANDOFF)/hga_top.spef
+	for corner in $(HANDOFF_CORNERS); do cp $(TOP_DIR)/final.spef $(TOP_HANDOFF)/hga_top_$$corner.spef; done
 	cp $(TOP_DIR)/final.func.sdc  $(TOP_HANDOFF)/hga_top.func.sdc
 	cp $(TOP_DIR)/final.shift.sdc $(TOP_HANDOFF)/hga_top.shift.sdc
-	cd $(TOP_HANDOFF) && sha256sum hga_top.* > SHA256SUMS
+	cd $(TOP_HANDOFF) && sha256sum hga_top.* hga_top_*.spef > SHA256SUMS
 
 # =============================================================================
 # Picture

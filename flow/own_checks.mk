@@ -232,7 +232,7 @@ OWN_CHECKS        := $(OWN_LAYOUT_CHECKS) ir-sum
 
 # Each bad case passes here when its check fails on it
 OWN_BAD_CASES := flat-timing-bad clock-insertion-bad scan-shift-bad xprop-bad \
-                 measure-slice-bad measure-top-bad ir-sum-bad
+                 measure-slice-bad measure-top-bad ir-sum-bad check-eco-sdc-bad
 
 # $(call run_checks,TARGETS,OUTCOME) : OUTCOME is pass for the checks and
 # fail for their bad cases

@@ -7,42 +7,91 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 THREADS=${THREADS:-8}
+SIGNOFF_THREADS=${SIGNOFF_THREADS:-12}
 LOGS=$BUILD/signoff_logs
+rm -rf "$LOGS"
 mkdir -p "$LOGS"
 
-results=()
-
-# One step: a name and a command; every step runs, whatever came before
+# One step: a name and a command; every step runs, whatever came before, and
+# leaves its verdict in $LOGS/NAME.result
 step() {
     local name=$1
     shift
     local start=$SECONDS
     if "$@" > "$LOGS/$name.log" 2>&1; then
-        results+=("PASS  $name  ($((SECONDS - start)) s)")
+        echo "PASS  $name  ($((SECONDS - start)) s)" > "$LOGS/$name.result"
     else
-        results+=("FAIL  $name  ($((SECONDS - start)) s)")
+        echo "FAIL  $name  ($((SECONDS - start)) s)" > "$LOGS/$name.result"
     fi
-    echo "${results[-1]}"
-    grep -h '^SIGNOFF\|^FAIL\|^ *fail ' "$LOGS/$name.log" | head -n 40 | sed 's/^/      /'
+    {
+        cat "$LOGS/$name.result"
+        grep -h '^SIGNOFF\|^FAIL\|^ *fail \|passed, .* failed' "$LOGS/$name.log" | head -n 40 | sed 's/^/      /'
+    } > "$LOGS/$name.summary"
+    cat "$LOGS/$name.summary"
 }
 
-# Slice: layout to GDS and views, then its whole sign-off run, which the top's
-# levels check reads
-step slice_layout   make final-slice views-slice-corners handoff-slice THREADS=$THREADS BUILD=$BUILD
-step slice_signoff  signoff run signoff/hga_slice.toml -j "$THREADS"
+# Netlists and parasitics of the routed levels, for the own checks
+routed_base=(SLICE_NETLIST=$BUILD/hga_slice/final.v TOP_NETLIST=$BUILD/hga_top/final.v
+             SLICE_SPEF=$BUILD/hga_slice/final.spef TOP_SPEF=$BUILD/hga_top/final.spef)
+routed_eco=(SLICE_NETLIST=$BUILD/hga_slice/final.v TOP_NETLIST=$BUILD/hga_top_eco/final.v
+            SLICE_SPEF=$BUILD/hga_slice/final.spef TOP_SPEF=$BUILD/hga_top_eco/final.spef
+            TOP_SDC_DIR=$BUILD/hga_top_eco/constraints TOP_CHAINS=$BUILD/hga_top_eco/reports/scan_chains.rpt
+            OWN_DIR=$BUILD/own_eco)
 
-# Top on the slice's routed views
-step top_layout     make final-top handoff-top THREADS=$THREADS BUILD=$BUILD
-step top_signoff    signoff run signoff/hga_top.toml -j "$THREADS"
+# =============================================================================
+# Slice
+# =============================================================================
 
-# The project's own checks on the routed levels
-step own_checks     make own-checks THREADS=$THREADS BUILD=$BUILD \
-                        SLICE_NETLIST=$BUILD/hga_slice/final.v TOP_NETLIST=$BUILD/hga_top/final.v \
-                        SLICE_SPEF=$BUILD/hga_slice/final.spef TOP_SPEF=$BUILD/hga_top/final.spef
+# Layout to GDS and views. The top's levels check reads the slice's whole
+# run, so every top-level run waits for it.
+step slice_layout make final-slice views-slice-corners handoff-slice THREADS=$THREADS BUILD=$BUILD
 
+# =============================================================================
+# Top, both revisions, beside the slice's sign-off run
+# =============================================================================
+
+# The slice's sign-off run takes most of the cores. The top, its late
+# change and the own layout checks run beside it on the rest.
+lane_layout() {
+    step top_layout    make final-top handoff-top THREADS=4 BUILD=$BUILD
+    step eco_layout    make final-top-eco handoff-top-eco equiv-top-eco check-eco-sdc THREADS=4 BUILD=$BUILD
+    step own_base      make own-layout-checks BUILD=$BUILD "${routed_base[@]}"
+    step own_eco       make own-layout-checks BUILD=$BUILD "${routed_eco[@]}"
+    step own_bad       make own-checks-bad BUILD=$BUILD "${routed_base[@]}"
+}
+
+step slice_signoff signoff run signoff/hga_slice.toml -j "$SIGNOFF_THREADS" --record &
+lane_layout &
+wait
+
+# =============================================================================
+# Top sign-off, one whole run at a time
+# =============================================================================
+
+step top_signoff   signoff run signoff/hga_top.toml -j "$SIGNOFF_THREADS" --record
+step eco_signoff   signoff run signoff/hga_top_eco.toml -j "$SIGNOFF_THREADS" --record
+
+# Drops of both levels added per rail, once each level's report exists
+step ir_sum_base   make ir-sum BUILD=$BUILD
+step ir_sum_eco    make ir-sum BUILD=$BUILD TOP_SIGNOFF_REPORT=$BUILD/signoff/hga_top_eco/report.json
+
+# =============================================================================
+# Summary
+# =============================================================================
+
+order=(slice_layout slice_signoff top_layout eco_layout own_base own_eco own_bad top_signoff eco_signoff
+       ir_sum_base ir_sum_eco)
 echo
-printf '%s\n' "${results[@]}"
-failed=$(printf '%s\n' "${results[@]}" | grep -c '^FAIL')
-passed=$(printf '%s\n' "${results[@]}" | grep -c '^PASS')
+passed=0
+failed=0
+for name in "${order[@]}"; do
+    if [ -f "$LOGS/$name.result" ]; then
+        cat "$LOGS/$name.result"
+        grep -q '^PASS' "$LOGS/$name.result" && passed=$((passed + 1)) || failed=$((failed + 1))
+    else
+        echo "FAIL  $name  (left no result)"
+        failed=$((failed + 1))
+    fi
+done
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
