@@ -336,8 +336,35 @@ foreach bterm $stream_bterms {
             -location [list [microns $driver_x] [microns $driver_y]] -buffer_name eco_north -net_name eco_north_net]
         lappend added $port $channel $north
     } else {
-        # The input's old port buffer at the north edge becomes the last
-        # repeater, which repair may size or take out
+        # The base's port and hold buffers of the input were sized for a pin
+        # beside the arbiter. The new route adds two long hops, so hold needs
+        # none of them, and they are taken out: with them in, sign-off left
+        # the arbiter's data registers under 10 ps of setup slack.
+        set chain {}
+        set follow $net
+        while {1} {
+            set sinks [lmap iterm [$follow getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $sinks] != 1} {
+                break
+            }
+            set sink [[lindex $sinks 0] getInst]
+            if {![regexp {^(BUF|HB)} [[$sink getMaster] getName]]} {
+                break
+            }
+            lappend chain $sink
+            foreach iterm [$sink getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set follow [$iterm getNet]
+                }
+            }
+        }
+        if {[llength $chain] > 0} {
+            set chain_names [lmap inst $chain {$inst getName}]
+            puts "buffers taken out of $name: $chain_names"
+            unset_dont_touch [get_cells $chain_names]
+            remove_buffers {*}$chain_names
+        }
+        set net [$bterm getNet]
         set loads [get_cells -of_objects [get_pins -of_objects [get_nets [$net getName]]]]
         unset_dont_touch $loads
         set channel [insert_buffer -buffer_cell $repeater_cell \
