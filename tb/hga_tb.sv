@@ -314,6 +314,9 @@ module hga_tb;
     repeat (n) @(negedge reg_clk);
   endtask
 
+  // Quiet window of a core reset
+  longint quiet_from = -1;
+
   // Core reset for length cycles; pixels in flight are dropped
   task automatic core_reset(int length);
     longint start;
@@ -321,6 +324,7 @@ module hga_tb;
     start = cyc;
     rst_n = 0;
     sb.core_reset_active = 1;
+    quiet_from = start + 5;
     sb.fc_ignore_lo = start + 2;
     sb.fc_ignore_hi = start + LATENCY + 12;
     sb.ro_ignore_lo = start;
@@ -340,6 +344,7 @@ module hga_tb;
     sb.ro_prev_stall = 0;
     for (int s = 0; s < SLICES; s++) sb.stim[s].delete();
     wait_cycles(8);
+    quiet_from = -1;
     sb.core_reset_active = 0;
     for (int s = 0; s < SLICES; s++) begin
       if (sb.meta_cll_held[s] !== 0 || sb.meta_fall_held[s] !== 0) sb.fail($sformatf("slice %0d: metadata not cleared by reset", s));
@@ -349,8 +354,11 @@ module hga_tb;
   endtask
 
   // Checks while the core is held in reset
+  // The top takes the reset on the fourth edge after rst_n falls, and no pixel
+  // taken after the reset can reach fc_* before the window closes.
   always @(posedge clk) begin
-    if (sb.core_reset_active && !rst_n && cyc > sb.fc_ignore_lo + 8) begin
+    if (quiet_from >= 0 && cyc >= quiet_from) begin
+      if (fc_valid != 0)   sb.fail("fc_valid during core reset");
       if (ro_valid)        sb.fail("ro_valid during core reset");
       if (meta_valid != 0) sb.fail("meta_valid during core reset");
     end
