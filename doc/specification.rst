@@ -776,11 +776,12 @@ Run    Command                                    Input
 ====== ========================================== =================================================
 C1     ``make cells-by-unit``                     working tree after commit ``557fc25``, RTL as
                                                   frozen at ``54d0584``, ``NUM_SEGMENTS`` 16
-C2     ``make cells-by-kind``                     the routed slice (working tree after
-                                                  ``3821d59``) and the routed top (``ff72e43``),
-                                                  the databases of both whole sign-off runs
-S1     ``signoff run signoff/hga_slice.toml``     the routed slice of C2
-T1     ``signoff run signoff/hga_top.toml``       the routed top of C2
+C2     ``make cells-by-kind``                     the routed slice, base top and revision B of
+                                                  ``make signoff`` on a clean checkout of commit
+                                                  ``b346d18``
+S1     ``signoff run signoff/hga_slice.toml``     the routed slice of C2, in that ``make signoff``
+T1     ``signoff run signoff/hga_top.toml``       the routed base top of C2, in that ``make
+                                                  signoff``
 ====== ========================================== =================================================
 
 10.1 Cells by unit
@@ -847,49 +848,56 @@ Run C2 counts the components of each routed DEF with
 name and master both match, in the order of the following table, and one that
 matches no kind stops the count. The placed count is that of sign-off (S1
 and T1 give the same counts). The floorplan measurement scripts count 30 and
-24 fewer, because they leave out tie cells.
+24 fewer, because they leave out tie cells. Revision B is the base top after
+the late change (section 13).
 
-==================== ========================================= ============== ========== ==========
-Kind                 Instance name                             Master         Slice      Top
-==================== ========================================= ============== ========== ==========
-tie cells            any                                       ``TIEHI``,     30         24
+==================== ========================================= ============== ========== ========== ==========
+Kind                 Instance name                             Master         Slice      Top        Revision B
+==================== ========================================= ============== ========== ========== ==========
+tie cells            any                                       ``TIEHI``,     30         24         24
                                                                ``TIELO``
-synthesis logic      ``_123_``, numbered by synthesis          any            33,410     3,294
-scan flops           RTL register name with ``$_``             ``SDFH``       9,318      1,458
-clock gates          ``*.u_icg``                               ``ICG``        4          0
-clock tree buffers   ``clkbuf_*``, ``clk_root``,               ``BUF``        282        159
+synthesis logic      ``_123_``, numbered by synthesis          any            33,410     3,283      3,283
+scan flops           RTL register name with ``$_``             ``SDFH``       9,318      1,458      1,458
+clock gates          ``*.u_icg``                               ``ICG``        4          0          0
+clock tree buffers   ``clkbuf_*``, ``clk_root``,               ``BUF``        282        170        170
                      ``clk_centre``, ``clk_branch_*``,
                      ``clk_leaf_*``
-hold buffers         ``hold*``                                 ``BUF``        1,398      1,513
-port buffers         ``input*``, ``output*``, ``port_buffer*`` ``BUF``        317        294
-repair buffers       ``rebuffer*``, ``load_slew*``,            ``BUF``,       2,523      6,575
+hold buffers         ``hold*``                                 ``BUF``        1,398      1,062      1,060
+port buffers         ``input*``, ``output*``, ``port_buffer*`` ``BUF``        317        293        292
+repair buffers       ``rebuffer*``, ``load_slew*``,            ``BUF``,       2,523      6,757      6,805
                      ``max_length*``, ``split*``, ``wire*``    ``INV``
-**Placed cells**                                                              **47,282** **13,317**
-taps and end caps    ``TAP_TAPCELL_ROW_*``, ``PHY_EDGE_ROW_*`` ``TAPCELL``    2,180      5,928
-fill                 ``FILLER_*``                              ``FILLER*``    259,379    1,121,590
-==================== ========================================= ============== ========== ==========
+late-change          ``eco_north*``, ``eco_channel*``,         ``BUF``        0          0          400
+repeaters            ``eco_port*``
+**Placed cells**                                                              **47,282** **13,047** **13,492**
+taps and end caps    ``TAP_TAPCELL_ROW_*``, ``PHY_EDGE_ROW_*`` ``TAPCELL``    2,180      5,928      5,928
+fill                 ``FILLER_*``                              ``FILLER*``    259,379    1,127,242
+==================== ========================================= ============== ========== ========== ==========
 
 Taps, end caps and fill are not counted, nor the 8 SRAMs of the slice and the
 8 slices of the top. Layout adds 4,362 cells (10.2%) to the synthesized slice
-and 8,552 to the top, 6,575 of them repair buffers on the long wires between
-the slices and the edge strips.
+and 8,282 to the top, 6,757 of them repair buffers on the long wires between
+the slices and the edge strips. Revision B adds 445 cells to the top, most of
+them the repeaters of the readout stream's route to the south edge.
 
 10.3 Corrected plan
 -------------------
 
 The corrected plan takes each level's routed count, rounded up to the next
-hundred, as shown in the following table. The ceilings are not changed, and
-the slice's corrected plan uses 88% of its ceiling.
+hundred, as shown in the following table. The top's plan covers revision B,
+the larger of its two revisions. The ceilings are not changed, and the
+slice's corrected plan uses 88% of its ceiling.
 
-=============================== ========== ========= =========== ======== =========
-Figure                          Statement  Corrected Synthesized Routed   Ceiling
-                                of work    plan      (C1)        (C2)
-=============================== ========== ========= =========== ======== =========
-slice cells                     27,000     47,300    42,920      47,282   54,000
-top cells, slices excluded      12,000     13,400    4,765       13,317   24,000
-cells in all, 8 slices and top  228,000    391,800   348,125     391,573
+=============================== ========== ========= =========== ============== =========
+Figure                          Statement  Corrected Synthesized Routed (C2),   Ceiling
+                                of work    plan      (C1)        base / rev. B
+=============================== ========== ========= =========== ============== =========
+slice cells                     27,000     47,300    42,920      47,282         54,000
+top cells, slices excluded      12,000     13,500    4,765       13,047 /       24,000
+                                                                 13,492
+cells in all, 8 slices and top  228,000    391,900   348,125     391,303 /
+                                                                 391,748
 SRAM macros                     64         64        64          64
-=============================== ========== ========= =========== ======== =========
+=============================== ========== ========= =========== ============== =========
 
 The first estimate was low for the slice, and three causes account for the
 difference.
@@ -917,7 +925,7 @@ cells, and the slice has 40,323 cells without it. The cells are also larger
 than planned: the routed slice takes 7,554 µm2 (S1), 0.160 µm2 a cell against
 the 0.13 µm2 of the first plan. The outline was set from the placed netlist
 for this reason (section 7.3). The top's own logic is well under its estimate,
-and 64% of its routed cells are buffers that layout added.
+and 63% of its routed cells are buffers that layout added.
 
 11. Scan
 ========
@@ -945,8 +953,13 @@ SRAM bank (histogram, error map, waveform).
 
 The slice grid has M1 rails and M5 and M6 straps, and its supply pins are its
 M6 straps. Macro grids on M5 reach the SRAMs' M4 supply pins. The top adds M7
-straps over the whole die, joined to the slices' M6 pins, and its supply pins
-are the M7 straps.
+straps, joined to the slices' M6 pins, and its supply pins are the M7 straps.
+The M7 straps come in VSS and VDD pairs every 10.8 µm, registered to each
+slice column so that one pair straddles the column's centre line, with one
+pair in each channel and 21 V6 cuts at each crossing. A slice draws its
+current at the middle of its M6 pins, so the registration keeps that point
+within one pair's reach on mirrored and unmirrored slices alike. The band
+over the central channel stays free of straps for the late change.
 
 The specification's 3% static IR-drop limit is divided into 1.5% inside a
 slice and 1.5% in the top, 9.5 mV each at 0.63 V, because the drops of the two
@@ -959,3 +972,33 @@ without its power data, so that each SRAM counts exactly 1.5 mW
 (*Sorocaba-HGA design review*, R10). Power figures that rest on that copy are
 estimates, and the slice's power and IR-drop figures will be measured by its
 sign-off run.
+
+13. Late change
+===============
+
+Revision B is the base revision after one top-level I/O change, made as an
+ECO on the base's routed database. Its changes and the rules that bound it
+are listed in the following table.
+
+=============================== ================================================
+Item                            Revision B
+=============================== ================================================
+false-color output delay        489 ps (376 ps in the base)
+readout stream                  ``ro_valid``, ``ro_data``, ``ro_last``,
+                                ``ro_slice`` and ``ro_ready`` on the south edge,
+                                470 ps (north edge, 425 ps in the base)
+RTL, slices, clock tree         frozen, the base's
+top-level cells                 at most 1,500 added, resized or moved, no new
+                                flop
+=============================== ================================================
+
+The readout registers stay in the north strip. Each of the 134 readout nets
+runs down the M7 band over the central channel, cut into two hops of about
+150 µm by a repeater beside its register and one in the horizontal channel,
+and ends on a port buffer in the south rows kept for it. The pins sit on the
+south edge under the band, on either side of the scan pins. The base's port
+and hold buffers of ``ro_ready`` are taken out, since its new route is long
+enough for hold. Revision B's constraints are the base's with the two budgets
+changed, and its output path to the south edge has 941.2 - 470 - 28 = 443 ps
+from the mean clock arrival (section 9).
+

@@ -36,12 +36,13 @@ KINDS = [
     ("hold buffers",         r"hold\d+",                                             BUFFER),
     ("port buffers",         r"(input|output|port_buffer)\d+",                       BUFFER),
     ("repair buffers",       r"(rebuffer|load_slew|max_length|split|wire)\d+",       BUFFER),
+    ("late-change repeaters", r"eco_(north|channel|port)\d+",                         BUFFER),
 ]
 
 # Kinds that make up the placed count, in the report's order. Fill, taps,
 # macros and slices are listed apart.
 PLACED_KINDS = ["synthesis logic", "scan flops", "clock gates", "tie cells", "clock tree buffers",
-                "hold buffers", "port buffers", "repair buffers"]
+                "hold buffers", "port buffers", "repair buffers", "late-change repeaters"]
 
 COMPILED = [(kind, re.compile(name), re.compile(master)) for kind, name, master in KINDS]
 
