@@ -195,6 +195,7 @@ signoff:
 include flow/flow.mk
 include flow/own_checks.mk
 include flow/tables.mk
+include flow/proofs.mk
 
 # Views of both revisions for chip integration: GDS, LEF, Liberty of the
 # slice at each corner, netlists, SPEF for each corner and SDC for each mode
