@@ -132,7 +132,9 @@ def main():
         layers = sorted({shape[0] for shape in pin["shapes"]})
         centres = sorted((shape[1] + shape[3]) // 2 for shape in pin["shapes"])
         steps = [b - a for a, b in zip(centres, centres[1:])]
-        pitch = min(steps) if steps else 0
+        # The straps are registered to each slice column, and the steps across
+        # the channels are shorter, so the most common step is the pitch
+        pitch = collections.Counter(steps).most_common(1)[0][0] if steps else 0
         gaps = [f"{a / units:.1f} to {b / units:.1f}" for a, b in zip(centres, centres[1:]) if b - a > 1.5 * pitch]
         width = pin["shapes"][0][3] - pin["shapes"][0][1]
         rows.append([f"``{pin['name']}``", ", ".join(layers), len(pin["shapes"]), f"{width / units:.3f}",
