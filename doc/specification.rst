@@ -962,8 +962,8 @@ within one pair's reach on mirrored and unmirrored slices alike. The band
 over the central channel stays free of straps for the late change.
 
 The specification's 3% static IR-drop limit is divided into 1.5% inside a
-slice and 1.5% in the top, 9.5 mV each at 0.63 V, because the drops of the two
-levels add. Each SRAM is taken at 1.5 mW active, 12 mW a slice. The SRAM's
+slice and 1.5% in the top, because the drops of the two levels add. Sign-off
+takes the drop at the typical supply of 0.7 V, so each share is 10.5 mV. Each SRAM is taken at 1.5 mW active, 12 mW a slice. The SRAM's
 Liberty view carries clock-pin energy of its own, 1.345 pJ on each edge of
 ``rclk`` and ``wclk`` (5.7 mW at full activity), and 0.13 mW of leakage.
 Sign-off adds the 1.5 mW to whatever the view gives, which would count each
