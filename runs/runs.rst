@@ -102,3 +102,73 @@ stage does not produce.
      - \-
      - excerpts/own_checks_1.txt
 
+   * - top grid rework at ``f361686``
+     - top
+     - GDS, sign-off ir, drc, grid, routing, slack, electrical, clocks
+     - +76.7
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - \-
+     - top_ir_drop.rst
+   * - revision B trials on the first-pass base
+     - top, rev. B
+     - ECO, sign-off slack, frozen, equiv
+     - +41.4
+     - 0
+     - +13.3 (FF)
+     - \-
+     - 0
+     - \-
+     - top_eco.rst
+   * - revision B on the reworked grid, before ``ee6c39e``
+     - top, rev. B
+     - ECO, sign-off slack, electrical, frozen
+     - +7.8
+     - 0
+     - +12.3 (FF)
+     - \-
+     - 0
+     - \-
+     - top_eco.rst
+   * - ``make signoff`` at ``b346d18``
+     - slice
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +24.7
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 7,554
+     - release_signoff.rst
+   * - ``make signoff`` at ``b346d18``
+     - top
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +76.7
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 1,610
+     - release_signoff.rst
+   * - ``make signoff`` at ``b346d18``
+     - top, rev. B
+     - ECO, GDS, whole sign-off, SIGNOFF PASS
+     - +27.3
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 1,691
+     - release_signoff.rst
+   * - own checks in ``make signoff`` at ``b346d18``
+     - both, flat, both revisions
+     - routed netlists with parasitics
+     - +6.8
+     - \-
+     - +9.2 (FF)
+     - \-
+     - \-
+     - \-
+     - excerpts/own_checks_release.txt

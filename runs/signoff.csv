@@ -15,16 +15,32 @@ hga_slice,timed_endpoints,39988
 hga_slice,wire_length_um,352800
 hga_top,bench_flat_field_gpix_per_s,1.0625
 hga_top,bench_pixel_latency_cycles,21
-hga_top,cell_area_um2,1773.93
+hga_top,cell_area_um2,1610.29
 hga_top,core_area_um2,192548
 hga_top,die_area_um2,194567
 hga_top,excepted_endpoints,344
 hga_top,exceptions,7
-hga_top,hold_slack_ns,0.013262
+hga_top,hold_slack_ns,0.012291
 hga_top,max_delays_ns,0.94
 hga_top,period_ns,0.9412
-hga_top,power_mw,230.438
-hga_top,setup_slack_ns,0.083779
+hga_top,power_mw,230.64
+hga_top,setup_slack_ns,0.076738
 hga_top,synth_cells,4765
 hga_top,timed_endpoints,8622
-hga_top,wire_length_um,666105
+hga_top,wire_length_um,663795
+hga_top_eco,bench_flat_field_gpix_per_s,1.0625
+hga_top_eco,bench_pixel_latency_cycles,21
+hga_top_eco,cell_area_um2,1690.55
+hga_top_eco,core_area_um2,192548
+hga_top_eco,die_area_um2,194567
+hga_top_eco,eco_cells_changed,514
+hga_top_eco,excepted_endpoints,344
+hga_top_eco,exceptions,7
+hga_top_eco,hold_slack_ns,0.012286
+hga_top_eco,max_delays_ns,0.94
+hga_top_eco,period_ns,0.9412
+hga_top_eco,power_mw,230.649
+hga_top_eco,setup_slack_ns,0.027279
+hga_top_eco,synth_cells,4765
+hga_top_eco,timed_endpoints,8622
+hga_top_eco,wire_length_um,704262

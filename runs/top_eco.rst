@@ -183,3 +183,50 @@ insertion by the project's own script, gate-level simulation and the
 testbench were not run on it. The router reported no markers after each
 detailed route of the stage. The base was built with the top grid of
 ``70efbf4``, and the stage has not yet run on a base with another grid.
+
+8. On the reworked grid, and in release 1.0
+===========================================
+
+The stage ran unchanged on a base built with the reworked top grid
+(``f361686``). The band, the channel and the pins were found by query as
+before, and the readout stream routed without router markers. Sign-off then
+gave revision B +7.8 ps of setup slack at SS on paths from ``ro_ready`` to the
+arbiter's data registers (``--only slack,electrical,frozen``): the input still
+went through the hold buffer and the port buffer that the base had put beside
+the north pin, 92 ps together.
+
+.. code-block:: text
+
+   setup/func/SS 0.007844 ns (at least 0), ro_ready to u_readout_arbiter.ro_data[65]$_DFFE_PP_/D
+
+The new route adds two long hops, so hold needs neither buffer. The stage now
+takes the buffer chain between the ``ro_ready`` port and its logic out before
+it inserts the repeaters (``ee6c39e``), and the same check gave +57.5 ps on
+those paths. The worst path of revision B became the ``ro_data[17]`` output,
++27.3 ps, since the repair rounds ended on a different set of cells.
+
+Revision B of release 1.0 is the one that ``make signoff`` built at
+``b346d18`` (``release_signoff.rst``). Its whole sign-off run passed, and its
+figures are given in the following table.
+
+================================= =============================================
+Figure                            Run R, revision B
+================================= =============================================
+verdict                           SIGNOFF PASS hga_top_eco, 30 checks passed
+setup, func, SS                   +27.3 ps (``ro_data[17]`` output)
+``ro_ready`` to its registers     +57.5 ps
+hold, FF                          +12.3 ps
+cells added / resized / moved     451 / 56 / 7, 514 of 1,500
+cells removed                     6 (``ro_ready``'s hold and port buffers, and
+                                  three repair buffers and one hold buffer on
+                                  the stream that repair took out)
+nets rerouted                     711
+``frozen``                        ports, logic, clock tree, outline: 0 changes
+equivalence with the frozen RTL   proved (``make equiv-top-eco``), and
+                                  sign-off's ``equiv`` and ``rtl`` pass
+top's IR drop, VDD / VSS          0.82% / 0.89%
+SLVT share of the top's cells     20.3%
+================================= =============================================
+
+Sections 2 to 7 describe the trials on the first-pass base, and their cell
+counts (496, 180, 12, 0) are those of that base, not of the release.
