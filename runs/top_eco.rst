@@ -230,3 +230,7 @@ SLVT share of the top's cells     20.3%
 
 Sections 2 to 7 describe the trials on the first-pass base, and their cell
 counts (496, 180, 12, 0) are those of that base, not of the release.
+
+The routed revision B is drawn in ``doc/images/hga_top_eco_routed.png``
+(``make image-top-eco`` on run R's database, scaled down), where the stream
+fills the band over the central channel.
