@@ -228,6 +228,20 @@ top's IR drop, VDD / VSS          0.82% / 0.89%
 SLVT share of the top's cells     20.3%
 ================================= =============================================
 
+The stage's cell report, sign-off's figures and the ECO's goal in run R read
+as follows.
+
+.. code-block:: text
+
+   cells added 451 resized 56 moved 7 removed 6
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        5 of 5 items passed
+   figures: ... eco_cells_changed=514
+   cells_added 451, cells_removed 6, cells_resized 56, cells_moved 7, nets_rerouted 711
+
+The equivalence step's verdict on revision B's routed netlist is kept in
+``tools/logs/eqcheck_top_eco.log``.
+
 Sections 2 to 7 describe the trials on the first-pass base, and their cell
 counts (496, 180, 12, 0) are those of that base, not of the release.
 
