@@ -240,7 +240,7 @@ as follows.
    cells_added 451, cells_removed 6, cells_resized 56, cells_moved 7, nets_rerouted 711
 
 The equivalence step's verdict on revision B's routed netlist is kept in
-``tools/logs/eqcheck_top_eco.log``.
+the tool layer's log excerpts in ``tools/logs/``.
 
 Sections 2 to 7 describe the trials on the first-pass base, and their cell
 counts (496, 180, 12, 0) are those of that base, not of the release.
