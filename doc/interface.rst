@@ -78,6 +78,11 @@ Port             Dir Width Clock        Edge  Budget        Description
 ``meta_maxfall`` out 128   ``core_clk`` north output 425 ps ``[16*i +: 16]``, cd/m2
 ================ === ===== ============ ===== ============= ==========================================
 
+The tables give the base revision. In revision B, the late change, the five
+readout ports are on the south edge with a budget of 470 ps, and the
+false-color outputs have 489 ps (*Sorocaba-HGA specification*, section 13).
+Their function and timing in cycles are the same in both revisions.
+
 2.4 Register port
 -----------------
 
