@@ -109,5 +109,28 @@ the other 1,030 on random runs. The power, IR and SRAM timing figures rest on
 the SRAMs' typical-only view and are estimates. Revision B's own checks read
 the base's placed DEF for the outline measurement, so revision B's outline is
 covered by sign-off's ``frozen`` check alone. The testbench's reset checks
-were extended after ``b346d18``; the mutation checks were run again on the
-extended testbench with the same counts, but run R used the earlier one.
+were extended after ``b346d18``, and run R used the earlier testbench; run R2
+below repeats the whole of ``make signoff`` with the extended one.
+
+5. Repeat at the release's head
+===============================
+
+``make signoff`` ran again (run R2) on a clean clone of ``0a6980f``, the head
+after the testbench's reset check, the mutant proofs and the documents, with
+the same thread counts. It ended 11 of 11 steps PASS in 77.5 minutes, with the
+same three verdicts.
+
+.. code-block:: text
+
+   SIGNOFF PASS hga_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hga_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS hga_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   signoff: 11 passed, 0 failed
+
+The final DEFs of the slice, the base top and revision B were byte for byte
+those of run R, the recorded figures of ``runs/signoff.csv`` came out the
+same, and every figure of the three reports was equal to run R's but the
+simulator's run time (``rtl_simulation_s``). The mutation counts on the
+extended testbench were those of run R at both levels (slice 27 of 30 and 18
+of 20, top and revision B 29 of 30 and 19 of 20), and the IR sums were equal.
+The README's figures therefore hold for the head as well.

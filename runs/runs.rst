@@ -172,3 +172,13 @@ stage does not produce.
      - \-
      - \-
      - excerpts/own_checks_release.txt
+   * - ``make signoff`` at ``0a6980f``, repeat
+     - slice, top, rev. B
+     - GDS, whole sign-off of each, SIGNOFF PASS
+     - +24.7, +76.7, +27.3
+     - 0
+     - +9.1, +12.3, +12.3 (FF)
+     - 0
+     - 0
+     - 7,554, 1,610, 1,691
+     - release_signoff.rst
