@@ -8,8 +8,8 @@
 A1_DIR      := $(BUILD)/hga_slice_a1
 A1_SRC      := $(A1_DIR)/src
 A1_PATCHES  := $(sort $(wildcard eco/hga_slice_a1/*.patch))
-A1_COPIED   := rtl tb model tests/cases
-A1_SOURCES  := $(RTL_FILES) $(wildcard rtl/models/*.sv tb/*.sv tb/models/*.sv model/*.py model/tests/*.py tests/cases/*)
+A1_COPIED   := rtl tb model tests/cases tests/unit
+A1_SOURCES  := $(RTL_FILES) $(wildcard rtl/models/*.sv tb/*.sv tb/models/*.sv model/*.py model/tests/*.py tests/cases/* tests/unit/*)
 
 # =============================================================================
 # Patched copy
@@ -22,7 +22,7 @@ $(A1_SRC)/patched: $(A1_SRC).inputs
 	@rm -rf $(A1_SRC)
 	@mkdir -p $(A1_SRC)/tests
 	cp -r rtl tb model $(A1_SRC)/
-	cp -r tests/cases $(A1_SRC)/tests/
+	cp -r tests/cases tests/unit $(A1_SRC)/tests/
 	$(foreach patch,$(A1_PATCHES),patch -p1 -s -d $(A1_SRC) < $(patch) &&) true
 	@find $(A1_SRC) -name '*.orig' -delete
 	@touch $@
