@@ -44,7 +44,7 @@ $(SLICE_DIR)/pdn.odb $(SLICE_DIR)/pdn.def &: $(SLICE_DIR)/pdn.inputs
 	$(call layout_stage,$(SLICE_DIR),$(SLICE_ENV),flow/hga_slice/pdn.tcl,pdn)
 
 $(SLICE_DIR)/placed.inputs: $(SLICE_DIR)/pdn.odb \
-        flow/hga_slice/place.tcl flow/common/scan_stitch.tcl $(SLICE_FLOW) FORCE
+        flow/hga_slice/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl $(SLICE_FLOW) FORCE
 	$(call stamp_inputs,$(LAYOUT_VERSION))
 
 $(SLICE_DIR)/placed.odb $(SLICE_DIR)/placed.def $(SLICE_DIR)/placed.v &: $(SLICE_DIR)/placed.inputs
@@ -94,7 +94,7 @@ $(TOP_DIR)/pdn.odb $(TOP_DIR)/pdn.def &: $(TOP_DIR)/pdn.inputs
 	$(call layout_stage,$(TOP_DIR),$(TOP_ENV),flow/hga_top/pdn.tcl,pdn)
 
 $(TOP_DIR)/placed.inputs: $(TOP_DIR)/pdn.odb \
-        flow/hga_top/place.tcl flow/common/scan_stitch.tcl $(TOP_FLOW) FORCE
+        flow/hga_top/place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl $(TOP_FLOW) FORCE
 	$(call stamp_inputs,$(LAYOUT_VERSION))
 
 $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.def $(TOP_DIR)/placed.v &: $(TOP_DIR)/placed.inputs

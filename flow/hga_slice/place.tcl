@@ -35,6 +35,18 @@ estimate_parasitics -placement
 
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# Clusters on a grid over the core, each in sparse rows near its point, so
+# that no logic is far from one. They go in once the logic has
+# its places, and the legalizer then makes room for them.
+source $common_dir/spares.tcl
+place_spare_clusters $block [spare_grid $block $spare_columns $spare_rows] $spare_radius \
+    $spare_fill_limit $reports_dir/spares.rpt
+detailed_placement
 check_placement
 estimate_parasitics -placement
 

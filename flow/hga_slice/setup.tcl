@@ -29,6 +29,20 @@ set halo_y 0.54
 set place_density 0.65
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+# A 5 x 5 grid of clusters of 18 cells, about 1% of the placed cells. No
+# point of the core is more than 19 um from a grid point. A cluster goes to
+# the nearest rows within 12 um that are at most 40% full (the core is 54%
+# full on average), or else to the emptiest. 12 um clears the middle pair
+# of SRAMs.
+set spare_columns    5
+set spare_rows       5
+set spare_radius     12.0
+set spare_fill_limit 0.40
+
+# =============================================================================
 # Scan
 # =============================================================================
 

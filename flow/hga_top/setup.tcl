@@ -27,6 +27,16 @@ set halo_y 1.08
 set place_density 0.55
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+# Eight clusters of 18 cells, about 1% of the top's own placed cells. A
+# cluster goes to the nearest rows within 8 um of its point that are at
+# most 40% full, or else to the emptiest.
+set spare_radius     8.0
+set spare_fill_limit 0.40
+
+# =============================================================================
 # Scan
 # =============================================================================
 
