@@ -4,7 +4,9 @@
 
 # Revision A1 changes the false-color overlay select. The frozen RTL,
 # testbench and model stay as they are: make copies them and applies the
-# patches of eco/hga_slice_a1/ to the copy.
+# patches of eco/hga_slice_a1/ to the copy. The copy's vectors are then
+# written again by its own model, because the overlay change moves some of
+# the expected false-color words.
 A1_DIR      := $(BUILD)/hga_slice_a1
 A1_SRC      := $(A1_DIR)/src
 A1_PATCHES  := $(sort $(wildcard eco/hga_slice_a1/*.patch))
@@ -25,6 +27,7 @@ $(A1_SRC)/patched: $(A1_SRC).inputs
 	cp -r tests/cases tests/unit $(A1_SRC)/tests/
 	$(foreach patch,$(A1_PATCHES),patch -p1 -s -d $(A1_SRC) < $(patch) &&) true
 	@find $(A1_SRC) -name '*.orig' -delete
+	python3 $(A1_SRC)/model/make_vectors.py --out $(A1_SRC)/tests/cases
 	@touch $@
 
 .PHONY: a1-sources
