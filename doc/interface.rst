@@ -194,6 +194,13 @@ else ``GAMUT_COLOR1`` when ``OVERLAY[1]`` and ``outP3`` are set, else
 entry of the pixel's zone. A pixel on ``pix_*`` in cycle 0 appears on ``fc_*``
 in cycle 21, whatever the idle cycles around it.
 
+In revision A1 each of the three overlay colors also needs the pixel's zone to
+be 1 or above, so a pixel in zone 0 takes ``PALETTE0`` whatever its flags. The
+zone counts the thresholds ``ZONE1`` to ``ZONE7`` that the pixel's luminance
+meets, and with ascending thresholds zone 1 or above means luminance at or
+above ``ZONE1``. The flags in [27:24] and every other output are unchanged
+(*Sorocaba-HGA specification*, section 3.6).
+
 5. Registers
 ============
 

@@ -318,6 +318,38 @@ pixel takes the palette color of its zone. The word also carries the four
 gamut and range flags and the framing bits (*Sorocaba-HGA interface*,
 section 4.2).
 
+In revision A1 the overlay colors are shown only for pixels in zone 1 or
+above. Chroma noise in near-black areas sets the gamut flags, and an overlay
+color there would hide the black level on the display. The select of
+revision A1 is given in the following table, where the first row that
+matches decides.
+
+======== ================================= =================== ===================
+Priority Overlay condition                 Added in A1         Color
+======== ================================= =================== ===================
+1        ``OVERLAY[2]`` and ``out2020``    ``zone`` >= 1       ``GAMUT_COLOR2``
+2        ``OVERLAY[1]`` and ``outP3``      ``zone`` >= 1       ``GAMUT_COLOR1``
+3        ``OVERLAY[0]`` and ``out709``     ``zone`` >= 1       ``GAMUT_COLOR0``
+4        any other pixel                                       palette entry of
+                                                               ``zone``
+======== ================================= =================== ===================
+
+A pixel in zone 0 therefore takes ``PALETTE0`` whatever its gamut flags. The
+rule is written in terms of the zone of section 3.5, which counts the
+thresholds that ``Y`` meets. With the thresholds in ascending order, as
+software writes them, zone 1 or above is the same as ``Y >= ZONE1``. With
+thresholds out of order the zone still decides, so a pixel that meets any
+threshold can show an overlay color even with ``Y`` below ``ZONE1``. The apply token keeps its
+meaning (section 5). The token pixel uses the new palette, gamut colors and
+overlay enables, and its zone already comes from thresholds loaded at S16,
+so a new ``ZONE1`` acts on the token pixel itself.
+
+Revision A1 does not change the gamut and range flags of the false-color
+word, the error map, the histogram, the waveform or the metadata, and adds no
+register. In the RTL the three overlay conditions of the S18 color
+select are qualified with a nonzero ``in_zone``, the zone register that the
+luminance unit already drives (section 14).
+
 4. Statistics path
 ==================
 
@@ -1002,3 +1034,17 @@ enough for hold. Revision B's constraints are the base's with the two budgets
 changed, and its output path to the south edge has 941.2 - 470 - 28 = 443 ps
 from the mean clock arrival (section 9).
 
+14. Revision A1
+===============
+
+Revision A1 changes the overlay select of the false-color map as section 3.6
+states. It is a metal-only fix on the routed slice of release 1.1, made with
+the spare cells already placed in the slice. Only the metal layers change, and
+every cell and SRAM macro keeps its place. The logic change stays inside the
+S18 color select of ``hga_false_color`` and adds no flop. The top of revision
+A1 is the top of release 1.1 with this slice in its eight places.
+
+Nothing changes at the ports of the slice or of the block. The port names,
+edges and budgets, the latency of 21 cycles and the register map are those of
+release 1.1, and only the color field of the false-color word follows the new
+select.
