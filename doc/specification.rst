@@ -339,16 +339,16 @@ rule is written in terms of the zone of section 3.5, which counts the
 thresholds that ``Y`` meets. With the thresholds in ascending order, as
 software writes them, zone 1 or above is the same as ``Y >= ZONE1``. With
 thresholds out of order the zone still decides, so a pixel that meets any
-threshold can show an overlay color even with ``Y`` below ``ZONE1``. The apply token keeps its
-meaning (section 5). The token pixel uses the new palette, gamut colors and
-overlay enables, and its zone already comes from thresholds loaded at S16,
-so a new ``ZONE1`` acts on the token pixel itself.
+threshold can show an overlay color even with ``Y`` below ``ZONE1``. The apply
+token keeps its meaning (section 5). The token pixel uses the new palette,
+gamut colors and overlay enables, and its zone already comes from thresholds
+loaded at S16, so a new ``ZONE1`` acts on the token pixel itself.
 
-Revision A1 does not change the gamut and range flags of the false-color
-word, the error map, the histogram, the waveform or the metadata, and adds no
-register. In the RTL the three overlay conditions of the S18 color
-select are qualified with a nonzero ``in_zone``, the zone register that the
-luminance unit already drives (section 14).
+Revision A1 does not change the gamut and range flags of the false-color word,
+the error map, the histogram, the waveform or the metadata, and adds no
+register. In the RTL the three overlay conditions of the S18 color select are
+qualified with a nonzero ``in_zone``, the zone register that the luminance unit
+already drives (section 14).
 
 4. Statistics path
 ==================
