@@ -105,3 +105,11 @@ define netlist_simulation
 	nice $(SIMULATOR_RUN) -nospecify --threads $(THREADS) -f $(1) --top $(2) > $(3) 2>&1 \
 	    || { tail -n 30 $(3); exit 1; }
 endef
+
+# $(call rtl_simulation,FILE_LIST,TOP,LOG,PLUSARGS)
+# Testbench runs on RTL, in four states. The bench prints its verdict instead
+# of ending on $error, so the caller reads the log as well as the exit status.
+define rtl_simulation
+	nice $(SIMULATOR_RUN) --threads $(THREADS) -f $(1) --top $(2) $(4) > $(3) 2>&1 \
+	    || { tail -n 30 $(3); exit 1; }
+endef
