@@ -32,3 +32,5 @@ $(A1_SRC)/patched: $(A1_SRC).inputs
 
 .PHONY: a1-sources
 a1-sources: $(A1_SRC)/patched
+
+include flow/bench_a1.mk
