@@ -131,7 +131,7 @@ proc add_spare_cluster {block index x y} {
     set ties {}
     for {set tie 0} {$tie < $::spare_ties} {incr tie} {
         set inst [odb::dbInst_create $block [spare_master $::spare_tie_master] spare_${index}_low$tie]
-        set net  [odb::dbNet_create $block spare_${index}_low$tie]
+        set net  [odb::dbNet_create $block spare_${index}_tie$tie]
         $net setSigType SIGNAL
         [$inst findITerm L] connect $net
         lappend cells $inst
