@@ -38,7 +38,8 @@ $(SLICE_DIR)/routed.odb $(SLICE_DIR)/routed.def &: $(SLICE_DIR)/routed.inputs
 $(SLICE_DIR)/final.inputs: $(SLICE_DIR)/routed.odb flow/hga_slice/finish.tcl $(SLICE_SHIFT_SDC) $(BACKEND_COMMON) FORCE
 	$(call stamp_inputs,$(LAYOUT_VERSION))
 
-$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef &: $(SLICE_DIR)/final.inputs
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef \
+        $(SLICE_DIR)/final.func.sdc $(SLICE_DIR)/final.shift.sdc &: $(SLICE_DIR)/final.inputs
 	$(call layout_stage,$(SLICE_DIR),$(SLICE_ENV) CORNERS="ss tt ff" SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC),flow/hga_slice/finish.tcl,finish)
 
 # =============================================================================
@@ -90,7 +91,10 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/hga_slice.lef $(foreach corner,ss tt ff,$(SLI
 # extraction under the corner's name
 HANDOFF_CORNERS := ss tt ff
 
-SLICE_HANDOFF_FILES := $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_VIEW_FILES) $(SLICE_SDC)
+# The constraints are those that the router wrote after the tree, one file
+# a mode, which need no helper of the sign-off command
+SLICE_HANDOFF_FILES := $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_VIEW_FILES) \
+                       $(SLICE_DIR)/final.func.sdc $(SLICE_DIR)/final.shift.sdc
 
 $(SLICE_HANDOFF)/SHA256SUMS: $(SLICE_HANDOFF_FILES)
 	@rm -rf $(SLICE_HANDOFF)
@@ -98,8 +102,11 @@ $(SLICE_HANDOFF)/SHA256SUMS: $(SLICE_HANDOFF_FILES)
 	cp $(SLICE_DIR)/final.gds  $(SLICE_HANDOFF)/hga_slice.gds
 	cp $(SLICE_DIR)/final.v    $(SLICE_HANDOFF)/hga_slice.v
 	for corner in $(HANDOFF_CORNERS); do cp $(SLICE_DIR)/final.spef $(SLICE_HANDOFF)/hga_slice_$$corner.spef; done
-	cp $(SLICE_VIEW_FILES) $(SLICE_SDC) $(SLICE_HANDOFF)/
-	cd $(SLICE_HANDOFF) && sha256sum $(sort $(notdir $(SLICE_VIEW_FILES) $(SLICE_SDC))) hga_slice.gds hga_slice.v hga_slice_*.spef > SHA256SUMS
+	cp $(SLICE_VIEW_FILES) $(SLICE_HANDOFF)/
+	cp $(SLICE_DIR)/final.func.sdc  $(SLICE_HANDOFF)/hga_slice.func.sdc
+	cp $(SLICE_DIR)/final.shift.sdc $(SLICE_HANDOFF)/hga_slice.shift.sdc
+	cd $(SLICE_HANDOFF) && sha256sum $(sort $(notdir $(SLICE_VIEW_FILES))) hga_slice.func.sdc hga_slice.shift.sdc \
+	    hga_slice.gds hga_slice.v hga_slice_*.spef > SHA256SUMS
 
 # =============================================================================
 # Picture

@@ -56,7 +56,12 @@ report_hold_paths final.func
 report_corner_slack final.func
 report_clock_tree final
 
+# The hand-off constraints are written here, after the tree, so that they
+# stand alone: the source files read a helper of the sign-off command
+write_sdc $results_dir/final.func.sdc
+
 read_sdc $::env(SHIFT_SDC_FILE)
 report_setup final.shift
 report_hold_paths final.shift
 report_corner_slack final.shift
+write_sdc $results_dir/final.shift.sdc
