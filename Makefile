@@ -197,6 +197,7 @@ include flow/own_checks.mk
 include flow/tables.mk
 include flow/proofs.mk
 include flow/revision_a1.mk
+include flow/backend_a1.mk
 
 # Views of both revisions for chip integration: GDS, LEF, Liberty of the
 # slice at each corner, netlists, SPEF for each corner and SDC for each mode
