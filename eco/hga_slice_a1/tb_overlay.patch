@@ -137,7 +137,7 @@
      // ---------------------------------------------------------------------------
 --- a/tb/hga_tb.sv
 +++ b/tb/hga_tb.sv
-@@ -1612,6 +1612,80 @@
+@@ -1612,6 +1612,81 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -161,6 +161,7 @@
 +    int    overlay_order [3][4] = '{'{1, 1, 0, 0}, '{0, 0, 1, 1}, '{2, 2, 3, 3}};
 +    string class_name    [3]    = '{"BT.709", "P3", "BT.2020"};
 +    string side_name     [2]    = '{"Y = ZONE1 - 1", "Y = ZONE1"};
++    string enable_name   [2]    = '{"off", "on"};
 +    setup(0, 0);
 +    sb.find_overlay_probes();
 +    for (int k = 0; k < 3; k++) begin
@@ -203,9 +204,9 @@
 +        for (int enable = 0; enable < 2; enable++) begin
 +          longint hits = sb.overlay_case[k][side][enable];
 +          $display("NOTE overlay case %s, %s, enable %s: %0d pixels", class_name[k], side_name[side],
-+                   enable ? "on" : "off", hits);
++                   enable_name[enable], hits);
 +          if (hits == 0) sb.fail($sformatf("a1_overlay: case %s, %s, enable %s not reached", class_name[k],
-+                                           side_name[side], enable ? "on" : "off"));
++                                           side_name[side], enable_name[enable]));
 +        end
 +      end
 +    end
@@ -218,7 +219,7 @@
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -1634,6 +1708,7 @@
+@@ -1634,6 +1709,7 @@
        "hlg":        run_hlg();
        "regmap":     run_regmap();
        "vectors":    run_vectors();
