@@ -20,7 +20,22 @@
        armed_lo[s]   = release_cycle + 128;
        armed_hi[s]   = release_cycle + 160;
        frame_no[s]   = 0;
-@@ -350,11 +356,21 @@
+@@ -248,6 +254,14 @@
+         max_bin_seen[s] = 0;
+         model_slice_reset(s, 0);
+       end
++      for (int k = 0; k < 3; k++) begin
++        for (int side = 0; side < 2; side++) begin
++          overlay_case[k][side][0] = 0;
++          overlay_case[k][side][1] = 0;
++        end
++      end
++      overlay_token[0] = 0;
++      overlay_token[1] = 0;
+       model_config_reset();
+     endfunction
+ 
+@@ -350,11 +364,21 @@
        for (int k = 0; k < 7; k++) begin
          if (luma >= regs[SH_ZONE + k]) zone++;
        end
@@ -47,7 +62,7 @@
  
        // Statistics contribution
        r.hlg = regs[SH_MODE][0];
-@@ -662,6 +678,8 @@
+@@ -662,6 +686,8 @@
            endcase
          end
  
@@ -56,7 +71,7 @@
          // Statistics tap event
          begin
            tap_t ev;
-@@ -684,6 +702,78 @@
+@@ -684,6 +710,78 @@
        end
      endfunction
  
@@ -66,11 +81,11 @@
 +
 +    // Pixels by gamut class (709, P3, 2020), side of ZONE1 (Y = ZONE1 - 1, Y = ZONE1)
 +    // and the class's own overlay enable
-+    longint overlay_case [3][2][2] = '{default: 0};
++    longint overlay_case [3][2][2];
 +
 +    // Token pixels at which the overlay appears or goes, by the setting that changed
 +    // (ZONE1, OVERLAY), with the pixel before the token on the old rule
-+    longint overlay_token[2]       = '{default: 0};
++    longint overlay_token[2];
 +
 +    bit     last_valid [SLICES];
 +    int     last_ycc   [SLICES][3];
