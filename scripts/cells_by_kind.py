@@ -19,7 +19,7 @@ import sys
 # count, so a new step of the flow cannot slip into the wrong line.
 REGISTER = r".*\$_.*"
 STANDARD = r".*_ASAP7_75t_(R|L|SL)"
-BUFFER = r"(BUF|INV|HB)\S*_ASAP7_75t_(R|L|SL)"
+BUFFER = r"(BUF|INV|HB|CKINVDC)\S*_ASAP7_75t_(R|L|SL)"
 
 KINDS = [
     # kind                   instance name                                           master
@@ -27,6 +27,7 @@ KINDS = [
     ("taps and end caps",    r"(TAP_TAPCELL_ROW_\d+(_\d+)*|PHY_EDGE_ROW_\S+)",       r"TAPCELL\S*"),
     ("SRAM macros",          r"\S+\.u_sram\.u_macro",                                r"fakeregfile_128x64"),
     ("slices",               r"u_slice_[0-7]",                                       r"hga_slice"),
+    ("spare cells",          r"spare_\d+_(\d+|low\d+)",                             STANDARD),
     ("tie cells",            r"\S+",                                                 r"TIE(HI|LO)\S*"),
     ("synthesis logic",      r"_\d+_",                                               STANDARD),
     ("scan flops",           REGISTER,                                               r"SDF\S*"),
@@ -39,8 +40,9 @@ KINDS = [
     ("late-change repeaters", r"eco_(north|channel|port)\d+",                         BUFFER),
 ]
 
-# Kinds that make up the placed count, in the report's order. Fill, taps,
-# macros and slices are listed apart.
+# Kinds that make up the placed count, in the report's order. Spare cells
+# are counted on a line of their own, and fill, taps, macros and slices are
+# listed apart.
 PLACED_KINDS = ["synthesis logic", "scan flops", "clock gates", "tie cells", "clock tree buffers",
                 "hold buffers", "port buffers", "repair buffers", "late-change repeaters"]
 
@@ -108,10 +110,14 @@ def main():
         common = ", ".join(f"{master} {count}" for master, count in masters[kind].most_common(4))
         print(f"{kind:<22} {counts[kind]:>9} {share:>6.1f}%   {common}")
     print(f"{'placed cells':<22} {placed:>9}")
+    spares = counts["spare cells"]
+    common = ", ".join(f"{master} {count}" for master, count in sorted(masters["spare cells"].items()))
+    print(f"{'spare cells':<22} {spares:>9} {100.0 * spares / placed if placed else 0.0:>6.1f}%   {common}")
+    print(f"{'placed with spares':<22} {placed + spares:>9}")
     print()
     print("not counted")
     for kind, _, _ in KINDS:
-        if kind not in PLACED_KINDS and counts[kind]:
+        if kind not in PLACED_KINDS and kind != "spare cells" and counts[kind]:
             print(f"{kind:<22} {counts[kind]:>9}")
 
 

@@ -41,6 +41,10 @@ LEVELS = {
 }
 
 SHORT_ROW_UM = 14.0
+
+# Spare cells for metal-only fixes, named by the place stage. The outline
+# was set from the utilization without them.
+SPARE = re.compile(r"spare_\d+_(\d+|low\d+)")
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -68,13 +72,19 @@ def check_outline(check, level, design, masters, core):
     die_height = (design.die[3] - design.die[1]) / units
 
     if "utilization" in level:
-        area = 0.0
-        for component in design.components.values():
+        area = spare_area = 0.0
+        for name, component in design.components.items():
             master = masters[component.master]
-            if master.kind != "CORE SPACER":
+            if master.kind == "CORE SPACER":
+                continue
+            if SPARE.fullmatch(name):
+                spare_area += master.width * master.height
+            else:
                 area += master.width * master.height
         core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
         utilization = 100 * area / core_area
+        print(f"utilization {utilization:.1f}% without spare cells, "
+              f"{100 * (area + spare_area) / core_area:.1f}% with them")
         low, high = level["utilization"]
         check.expect(low <= utilization <= high,
                      f"utilization {utilization:.1f}% outside {low}..{high}%")

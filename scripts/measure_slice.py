@@ -6,7 +6,7 @@
 import argparse
 import sys
 
-from check_floorplan import LEVELS
+from check_floorplan import LEVELS, SPARE
 from layout_files import Design, read_lef
 
 SLVT_SHARE_MAX_PCT = 32.0
@@ -25,13 +25,16 @@ def main():
     units = design.units
 
     # Cells by kind
-    cells = slvt = 0
-    cell_area = macro_area = 0.0
-    for component in design.components.values():
+    cells = slvt = spares = 0
+    cell_area = macro_area = spare_area = 0.0
+    for name, component in design.components.items():
         master = masters[component.master]
         area = master.width * master.height
         if master.kind.startswith("BLOCK"):
             macro_area += area
+        elif SPARE.fullmatch(name):
+            spares += 1
+            spare_area += area
         elif master.kind != "CORE SPACER":
             cell_area += area
             if master.kind == "CORE":
@@ -46,6 +49,7 @@ def main():
     die_width = (design.die[2] - design.die[0]) / units
     die_height = (design.die[3] - design.die[1]) / units
     utilization = (cell_area + macro_area) / (core_width * core_height)
+    with_spares = (cell_area + spare_area + macro_area) / (core_width * core_height)
 
     print(f"die_um               {die_width:.3f} x {die_height:.3f}")
     print(f"core_um              {core_width:.3f} x {core_height:.3f}")
@@ -53,7 +57,10 @@ def main():
     print(f"cells                {cells}")
     print(f"cell_area_um2        {cell_area:.1f}")
     print(f"macro_area_um2       {macro_area:.1f}")
+    print(f"spare_cells          {spares}")
+    print(f"spare_area_um2       {spare_area:.1f}")
     print(f"utilization_pct      {100 * utilization:.1f}")
+    print(f"with_spares_pct      {100 * with_spares:.1f}")
     print(f"slvt_cells           {slvt}")
     print(f"slvt_share_pct       {100 * slvt / cells:.1f}")
 
