@@ -152,7 +152,29 @@
      // ---------------------------------------------------------------------------
 --- a/tb/hga_tb.sv
 +++ b/tb/hga_tb.sv
-@@ -1612,6 +1612,81 @@
+@@ -1552,15 +1552,17 @@
+   // ---------------------------------------------------------------------------
+ 
+   task automatic replay_case(string name);
++    // Revision A1 runs from the project's root, and its vectors come from the copy's own model
++    string cases = "build/hga_slice_a1/src/tests/cases/";
+     int lines = 0;
+     for (int i = 0; i < 4096; i++)  vec_cfg[i] = '0;
+     for (int i = 0; i < 65536; i++) vec_pix[i] = '1;
+     for (int i = 0; i < 16384; i++) vec_fc[i]  = '1;
+     for (int i = 0; i < 16384; i++) vec_rec[i] = '1;
+-    $readmemh({"tests/cases/", name, ".cfg.hex"}, vec_cfg);
+-    $readmemh({"tests/cases/", name, ".pix.hex"}, vec_pix);
+-    $readmemh({"tests/cases/", name, ".fc.hex"}, vec_fc);
+-    $readmemh({"tests/cases/", name, ".rec.hex"}, vec_rec);
++    $readmemh({cases, name, ".cfg.hex"}, vec_cfg);
++    $readmemh({cases, name, ".pix.hex"}, vec_pix);
++    $readmemh({cases, name, ".fc.hex"}, vec_fc);
++    $readmemh({cases, name, ".rec.hex"}, vec_rec);
+     vec_fc_total = 0;
+     while (vec_fc[vec_fc_total] !== '1 && vec_fc_total < 16383) vec_fc_total++;
+     vec_records = 0;
+@@ -1612,6 +1614,81 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -234,7 +256,7 @@
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -1634,6 +1709,7 @@
+@@ -1634,6 +1711,7 @@
        "hlg":        run_hlg();
        "regmap":     run_regmap();
        "vectors":    run_vectors();
