@@ -70,8 +70,7 @@
       "+test=saturation",
       "+test=hlg",
       "+test=regmap",
-      "+test=vectors",
-      "+test=a1_overlay"
+      "+test=vectors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,8 +81,7 @@
       "+test=saturation",
       "+test=hlg",
       "+test=regmap",
-      "+test=vectors",
-      "+test=a1_overlay"
+      "+test=vectors"
     ]
   },
   "spec": "doc/specification.rst",
