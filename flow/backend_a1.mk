@@ -102,6 +102,12 @@ equiv-a1-frozen-bad: $(A1_DIR)/final.v
 $(A1_EQ_FROZEN_DIR)/pass: $(A1_DIR)/final.v
 	$(call equivalence,hga_slice,$(A1_EQ_FROZEN_DIR),$(A1_DIR)/final.v,$(SLICE_PARAMETERS),scan_out,scan_en=0,$(SLICE_DIR)/stages,clk,)
 
+# Bad inputs of revision A1, each of which must fail: the routed A1 slice
+# against the frozen RTL, and the A1 overlay run on the frozen RTL
+.PHONY: own-checks-a1-bad
+own-checks-a1-bad:
+	$(call run_checks,equiv-a1-frozen-bad a1-bench-base,fail)
+
 # =============================================================================
 # Top of revision A1
 # =============================================================================

@@ -37,6 +37,9 @@ routed_eco=(SLICE_NETLIST=$BUILD/hga_slice/final.v TOP_NETLIST=$BUILD/hga_top_ec
             SLICE_SPEF=$BUILD/hga_slice/final.spef TOP_SPEF=$BUILD/hga_top_eco/final.spef
             TOP_SDC_DIR=$BUILD/hga_top_eco/constraints TOP_CHAINS=$BUILD/hga_top_eco/reports/scan_chains.rpt
             OWN_DIR=$BUILD/own_eco)
+routed_a1=(SLICE_NETLIST=$BUILD/hga_slice_a1/final.v TOP_NETLIST=$BUILD/hga_top_a1/final.v
+           SLICE_SPEF=$BUILD/hga_slice_a1/final.spef TOP_SPEF=$BUILD/hga_top/final.spef
+           OWN_DIR=$BUILD/own_a1)
 
 # =============================================================================
 # Slice
@@ -45,6 +48,11 @@ routed_eco=(SLICE_NETLIST=$BUILD/hga_slice/final.v TOP_NETLIST=$BUILD/hga_top_ec
 # Layout to GDS and views. The top's levels check reads the slice's whole
 # run, so every top-level run waits for it.
 step slice_layout make final-slice views-slice-corners handoff-slice THREADS=$THREADS BUILD=$BUILD
+
+# Revision A1: the metal-only fix on the routed slice, its views, its top,
+# its equivalence with the A1 RTL and its overlay run
+step a1_layout     make final-slice-a1 views-slice-a1 synth-slice-a1 check-a1-abstract final-top-a1 \
+                        handoff-slice-a1 handoff-top-a1 equiv-slice-a1 a1-bench THREADS=$THREADS BUILD=$BUILD
 
 # =============================================================================
 # Top, both revisions, beside the slice's sign-off run
@@ -57,10 +65,18 @@ lane_layout() {
     step eco_layout    make final-top-eco handoff-top-eco equiv-top-eco check-eco-sdc THREADS=4 BUILD=$BUILD
     step own_base      make own-layout-checks BUILD=$BUILD "${routed_base[@]}"
     step own_eco       make own-layout-checks BUILD=$BUILD "${routed_eco[@]}"
+    step own_a1        make own-layout-checks BUILD=$BUILD "${routed_a1[@]}"
     step own_bad       make own-checks-bad BUILD=$BUILD "${routed_base[@]}"
+    step own_a1_bad    make own-checks-a1-bad THREADS=4 BUILD=$BUILD OWN_DIR=$BUILD/own_a1
 }
 
-step slice_signoff signoff run signoff/hga_slice.toml -j "$SIGNOFF_THREADS" --record &
+# Both slices' whole runs, one after the other
+lane_slices() {
+    step slice_signoff    signoff run signoff/hga_slice.toml -j "$SIGNOFF_THREADS" --record
+    step slice_a1_signoff signoff run signoff/hga_slice_a1.toml -j "$SIGNOFF_THREADS" --record
+}
+
+lane_slices &
 lane_layout &
 wait
 
@@ -68,19 +84,22 @@ wait
 # Top sign-off, one whole run at a time
 # =============================================================================
 
-step top_signoff   signoff run signoff/hga_top.toml -j "$SIGNOFF_THREADS" --record
-step eco_signoff   signoff run signoff/hga_top_eco.toml -j "$SIGNOFF_THREADS" --record
+step top_signoff    signoff run signoff/hga_top.toml -j "$SIGNOFF_THREADS" --record
+step eco_signoff    signoff run signoff/hga_top_eco.toml -j "$SIGNOFF_THREADS" --record
+step top_a1_signoff signoff run signoff/hga_top_a1.toml -j "$SIGNOFF_THREADS" --record
 
 # Drops of both levels added per rail, once each level's report exists
 step ir_sum_base   make ir-sum BUILD=$BUILD
 step ir_sum_eco    make ir-sum BUILD=$BUILD TOP_SIGNOFF_REPORT=$BUILD/signoff/hga_top_eco/report.json
+step ir_sum_a1     make ir-sum BUILD=$BUILD SLICE_SIGNOFF_REPORT=$BUILD/signoff/hga_slice_a1/report.json \
+                        TOP_SIGNOFF_REPORT=$BUILD/signoff/hga_top_a1/report.json
 
 # =============================================================================
 # Summary
 # =============================================================================
 
-order=(slice_layout slice_signoff top_layout eco_layout own_base own_eco own_bad top_signoff eco_signoff
-       ir_sum_base ir_sum_eco)
+order=(slice_layout a1_layout slice_signoff slice_a1_signoff top_layout eco_layout own_base own_eco own_a1
+       own_bad own_a1_bad top_signoff eco_signoff top_a1_signoff ir_sum_base ir_sum_eco ir_sum_a1)
 echo
 passed=0
 failed=0
