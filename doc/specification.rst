@@ -716,6 +716,68 @@ The late change is provided for in the floorplan. A band of M7 tracks over the
 middle slices is kept free of straps, wide enough for the readout stream, and
 the south strip keeps free rows for the new port buffers.
 
+7.4 Spare cells
+---------------
+
+Both levels carry spare cells from release 1.1, so that a logic fix after
+tape-out can be made in the metal layers alone. The count is about 1% of each
+level's placed cells, which leaves several spares of each kind within a short
+wire of any point and costs 0.2 points of utilization. The cells come in
+clusters of 18, whose mix is given in the following table. Inverters and
+two-input NAND and NOR gates make up most of a small fix, so they take nine
+places. The kit has no two-input mux, so an AO22 with one of the inverters
+stands in for it.
+
+=================== ====== ===================================================
+Cell (LVT)          Count  Use in a fix
+=================== ====== ===================================================
+``INVx1``           3      polarity, and the select of a mux
+``NAND2x1``         3      any function with NOR2 and INV
+``NOR2x1``          3      any function with NAND2 and INV
+``AOI21x1``         1      an AND-OR term in one stage, for a path with little
+                           slack
+``OAI21x1``         1      an OR-AND term in one stage
+``AO22x1``          1      a two-input mux with one inverter
+``XOR2x1``          1      a compare or parity term
+``BUFx2``           1      a repeater on a rewired net
+``DFFHQNx1``        1      one more bit of state
+``TIEHIx1``         1      a constant 1
+``TIELOx1``         2      hold the cluster's inputs low, and a constant 0
+=================== ====== ===================================================
+
+Every input of a spare is tied low, its output is left open, and the cells
+and their tie nets are dont_touch, so no repair step reuses them. The flop's
+clock pin is tied low as well, so the flop is no sink of the clock tree and
+the tree is the same with or without it. A fix that uses the flop joins its
+clock pin to a leaf net of the tree and takes no scan chain. The cells use
+LVT, the flavour that most of the logic has.
+
+The spares are placed by the place stage after global placement and timing
+repair, and the legalizer then makes room for them. In the slice the clusters
+stand on a grid of 5 x 5 tiles over the core (26.8 µm tiles), so that no
+point of the core is more than 19 µm from a grid point. Each cluster goes to
+the nearest window of 6.5 x 6.5 µm within 12 µm of its point whose rows are at
+most 40% full, or else to the emptiest such window, which takes it off the
+SRAMs and into the sparse regions of the placement. The top has its own logic
+in the edge strips and the horizontal channel only. It gets eight clusters:
+two in the west strip and two in the east strip, at a quarter and three
+quarters of the slices' height, three along the north strip, and one in the
+middle of the horizontal channel. The south strip keeps its rows for the late
+change. The counts are given in the following table.
+
+=============== ========== ============ ============= ===================
+Level           Clusters   Spare cells  Share of      Placement
+                                        placed cells
+=============== ========== ============ ============= ===================
+slice           25         450          about 1.0%    5 x 5 grid
+top             8          144          about 1.1%    strips and channel
+=============== ========== ============ ============= ===================
+
+The outlines were set at RTL freeze from the utilization without spares
+(section 7.3), and that figure is still the one held to 51 to 55%. The
+floorplan check and the slice measurement report it with and without the
+spares.
+
 8. Clock distribution
 =====================
 
