@@ -49,10 +49,10 @@ routed_a1=(SLICE_NETLIST=$BUILD/hga_slice_a1/final.v TOP_NETLIST=$BUILD/hga_top_
 # run, so every top-level run waits for it.
 step slice_layout make final-slice views-slice-corners handoff-slice THREADS=$THREADS BUILD=$BUILD
 
-# Revision A1: the metal-only fix on the routed slice, its views, its top,
-# its equivalence with the A1 RTL and its overlay run
+# Revision A1: the metal-only fix on the routed slice, its views, its top
+# and its overlay run
 step a1_layout     make final-slice-a1 views-slice-a1 synth-slice-a1 check-a1-abstract final-top-a1 \
-                        handoff-slice-a1 handoff-top-a1 equiv-slice-a1 a1-bench THREADS=$THREADS BUILD=$BUILD
+                        handoff-slice-a1 handoff-top-a1 a1-bench THREADS=$THREADS BUILD=$BUILD
 
 # =============================================================================
 # Top, both revisions, beside the slice's sign-off run
@@ -65,6 +65,7 @@ lane_layout() {
     step eco_layout    make final-top-eco handoff-top-eco equiv-top-eco check-eco-sdc THREADS=4 BUILD=$BUILD
     step own_base      make own-layout-checks BUILD=$BUILD "${routed_base[@]}"
     step own_eco       make own-layout-checks BUILD=$BUILD "${routed_eco[@]}"
+    step a1_equiv      make equiv-slice-a1 THREADS=4 BUILD=$BUILD
     step own_a1        make own-layout-checks BUILD=$BUILD "${routed_a1[@]}"
     step own_bad       make own-checks-bad BUILD=$BUILD "${routed_base[@]}"
     step own_a1_bad    make own-checks-a1-bad THREADS=4 BUILD=$BUILD OWN_DIR=$BUILD/own_a1
@@ -98,7 +99,7 @@ step ir_sum_a1     make ir-sum BUILD=$BUILD SLICE_SIGNOFF_REPORT=$BUILD/signoff/
 # Summary
 # =============================================================================
 
-order=(slice_layout a1_layout slice_signoff slice_a1_signoff top_layout eco_layout own_base own_eco own_a1
+order=(slice_layout a1_layout slice_signoff slice_a1_signoff top_layout eco_layout a1_equiv own_base own_eco own_a1
        own_bad own_a1_bad top_signoff eco_signoff top_a1_signoff ir_sum_base ir_sum_eco ir_sum_a1)
 echo
 passed=0
