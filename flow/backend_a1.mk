@@ -76,16 +76,17 @@ A1_VIEW_FILES := $(A1_VIEWS)/hga_slice.lef $(foreach corner,ss tt ff,$(A1_VIEWS)
 # Equivalence
 # =============================================================================
 
-# The routed A1 slice against the A1 RTL, with the base synthesis's hints,
-# since the netlist is the base's with spares rewired
+# The routed A1 slice against the A1 RTL, with the A1 synthesis's hints.
+# With the base synthesis's hints the proof had not ended after 17 minutes,
+# and with these it took under four.
 A1_EQ_DIR := $(A1_DIR)/equivalence
 
 $(A1_EQ_DIR)/equivalence.inputs: $(A1_DIR)/final.v $(A1_RTL_FILES) $(EQUIVALENCE_SCRIPTS) $(SS_LIBS) $(SRAM_LIB) FORCE
 	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(SLICE_PARAMETERS))
 
 $(A1_EQ_DIR)/pass: RTL_FILES = $(A1_RTL_FILES)
-$(A1_EQ_DIR)/pass: $(A1_EQ_DIR)/equivalence.inputs
-	$(call equivalence,hga_slice,$(A1_EQ_DIR),$(A1_DIR)/final.v,$(SLICE_PARAMETERS),scan_out,scan_en=0,$(SLICE_DIR)/stages,clk,)
+$(A1_EQ_DIR)/pass: $(A1_EQ_DIR)/equivalence.inputs $(A1_DIR)/synth.v
+	$(call equivalence,hga_slice,$(A1_EQ_DIR),$(A1_DIR)/final.v,$(SLICE_PARAMETERS),scan_out,scan_en=0,$(A1_DIR)/stages,clk,)
 
 # Bad input: the same netlist against the frozen RTL. The proof must find
 # them unequal (not merely give no answer).
