@@ -65,14 +65,15 @@ lane_layout() {
 }
 
 # Reference model and unit benches, then revision A1's sources: its model,
-# its testbench under sign-off (bench only), and its overlay run on the
-# frozen RTL, which must fail
+# its testbench's twelve runs under sign-off, its overlay run, and that run
+# on the frozen RTL, which must fail
 lane_model() {
     step model        make model
     step units        make units
     step model_a1     make model-a1 BUILD=$BUILD
     step bench_a1     make bench-a1 THREADS=2 BUILD=$BUILD
-    step_fails bench_a1_base  make a1-bench-base BUILD=$BUILD
+    step overlay_a1   make a1-bench BUILD=$BUILD
+    step_fails overlay_a1_base  make a1-bench-base BUILD=$BUILD
 }
 
 # The sign-off runs and the layout both need the run-time SRAM view first
@@ -86,7 +87,7 @@ wait
 echo
 passed=$(grep -l '^PASS' "$LOGS"/*.result | wc -l)
 failed=$(grep -l '^FAIL' "$LOGS"/*.result | wc -l)
-expected=14
+expected=15
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps left a result"
     failed=$((expected - passed))
