@@ -208,7 +208,8 @@ include flow/proofs.mk
 include flow/revision_a1.mk
 include flow/backend_a1.mk
 
-# Views of both revisions for chip integration: GDS, LEF, Liberty of the
-# slice at each corner, netlists, SPEF for each corner and SDC for each mode
+# Views of every revision for chip integration: GDS, LEF, Liberty of the
+# slice at each corner, netlists, SPEF for each corner and SDC for each mode.
+# Revision A1 changes the slice alone, so its top has GDS and netlist only.
 .PHONY: handoff
-handoff: handoff-slice handoff-top handoff-top-eco
+handoff: handoff-slice handoff-top handoff-top-eco handoff-slice-a1 handoff-top-a1
