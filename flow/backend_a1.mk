@@ -104,10 +104,11 @@ $(A1_EQ_FROZEN_DIR)/pass: $(A1_DIR)/final.v
 	$(call equivalence,hga_slice,$(A1_EQ_FROZEN_DIR),$(A1_DIR)/final.v,$(SLICE_PARAMETERS),scan_out,scan_en=0,$(SLICE_DIR)/stages,clk,)
 
 # Bad inputs of revision A1, each of which must fail: the routed A1 slice
-# against the frozen RTL, and the A1 overlay run on the frozen RTL
+# against the frozen RTL, and the A1 overlay run on the frozen RTL and on
+# the base's routed slice
 .PHONY: own-checks-a1-bad
 own-checks-a1-bad:
-	$(call run_checks,equiv-a1-frozen-bad a1-bench-base,fail)
+	$(call run_checks,equiv-a1-frozen-bad a1-bench-base a1-bench-netlist-base,fail)
 
 # =============================================================================
 # Top of revision A1

@@ -37,3 +37,40 @@ a1-bench-base: $(A1_SRC)/patched
 	    if grep -q '$(A1_MISMATCH)' $(A1_BASE_DIR)/bench.log \
 	        && ! grep '^ERROR cycle' $(A1_BASE_DIR)/bench.log | grep -v -q '$(A1_MISMATCH)'; then exit 1; fi; \
 	    echo "the run did not fail with false-color mismatches alone"; exit 0
+
+# =============================================================================
+# Overlay run on the routed slice
+# =============================================================================
+
+# The same run with every slice taken from the routed A1 netlist, from X,
+# with the kit's cell models at zero delay. The rest of the block is RTL.
+A1_NETLIST_DIR  := $(A1_DIR)/bench_netlist
+A1_TOP_RTL      := hga_sync_2ff hga_reset_sync hga_reg_frontend hga_reg_responder hga_cfg_broadcast \
+                   hga_readout_arbiter hga_metadata hga_pixel_io hga_top
+A1_BENCH_ONLY   := tb/models/ICGx1_ASAP7_75t_R.sv tb/hga_tb_pkg.sv tb/hga_scoreboard.sv tb/hga_tb.sv
+
+A1_BENCH_NETLIST ?= $(A1_DIR)/final.v
+
+.PHONY: a1-bench-netlist a1-bench-netlist-base
+a1-bench-netlist: $(A1_SRC)/patched $(A1_BENCH_NETLIST)
+	@mkdir -p $(A1_NETLIST_DIR)
+	$(call rvt_copy,$(A1_BENCH_NETLIST),$(A1_NETLIST_DIR)/hga_slice.v)
+	printf '%s\n' $(SIM_MODELS) $(A1_NETLIST_DIR)/hga_slice.v \
+	    $(foreach unit,$(A1_TOP_RTL),$(A1_SRC)/rtl/$(unit).sv) $(addprefix $(A1_SRC)/,$(A1_BENCH_ONLY)) \
+	    > $(A1_NETLIST_DIR)/files.f
+	$(call rtl_simulation,$(A1_NETLIST_DIR)/files.f,hga_tb,$(A1_NETLIST_DIR)/simulation.log,-nospecify $(A1_PLUSARGS))
+	@grep -h '^NOTE overlay\|^ERROR\|^FIGURE\|^BENCH' $(A1_NETLIST_DIR)/simulation.log
+	@tail -n 1 $(A1_NETLIST_DIR)/simulation.log | grep -q '^BENCH PASS$$'
+
+# Bad input: the same run on the routed slice of the base, which must fail
+# with false-color mismatches alone
+A1_NETLIST_BASE_DIR := $(A1_DIR)/bench_netlist_base
+
+a1-bench-netlist-base: $(A1_SRC)/patched $(SLICE_DIR)/final.v
+	@mkdir -p $(A1_NETLIST_BASE_DIR)
+	@$(OWN_MAKE) a1-bench-netlist A1_BENCH_NETLIST=$(SLICE_DIR)/final.v A1_NETLIST_DIR=$(A1_NETLIST_BASE_DIR) \
+	    > $(A1_NETLIST_BASE_DIR)/bench.log 2>&1 || true
+	@grep -h '^BENCH\|^ERROR' $(A1_NETLIST_BASE_DIR)/bench.log | head -n 5; \
+	    if grep -q '$(A1_MISMATCH)' $(A1_NETLIST_BASE_DIR)/bench.log \
+	        && ! grep '^ERROR cycle' $(A1_NETLIST_BASE_DIR)/bench.log | grep -v -q '$(A1_MISMATCH)'; then exit 1; fi; \
+	    echo "the run did not fail with false-color mismatches alone"; exit 0

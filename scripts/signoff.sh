@@ -49,10 +49,10 @@ routed_a1=(SLICE_NETLIST=$BUILD/hga_slice_a1/final.v TOP_NETLIST=$BUILD/hga_top_
 # run, so every top-level run waits for it.
 step slice_layout make final-slice views-slice-corners handoff-slice THREADS=$THREADS BUILD=$BUILD
 
-# Revision A1: the metal-only fix on the routed slice, its views, its top
-# and its overlay run
+# Revision A1: the metal-only fix on the routed slice, its views, its top,
+# and its overlay run on the A1 RTL and on the routed A1 slice
 step a1_layout     make final-slice-a1 views-slice-a1 synth-slice-a1 check-a1-abstract final-top-a1 \
-                        handoff-slice-a1 handoff-top-a1 a1-bench THREADS=$THREADS BUILD=$BUILD
+                        handoff-slice-a1 handoff-top-a1 a1-bench a1-bench-netlist THREADS=$THREADS BUILD=$BUILD
 
 # =============================================================================
 # Top, both revisions, beside the slice's sign-off run
