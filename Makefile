@@ -175,15 +175,6 @@ bench-top: $(SRAM_RUN_LIB)
 bench-slice: $(SRAM_RUN_LIB)
 	signoff run signoff/hga_slice.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench_slice -j $(THREADS)
 
-# Revision A1's testbench under the sign-off command, its twelve runs and
-# the overlay run, on the patched copy of the RTL
-.PHONY: bench-a1 model-a1
-bench-a1: $(SRAM_RUN_LIB) $(A1_SRC)/patched
-	signoff run signoff/hga_top_a1.toml --only lock,design,bench --out $(BUILD)/signoff/bench_a1 -j $(THREADS)
-
-model-a1: $(A1_SRC)/patched
-	python3 $(A1_SRC)/model/run.py
-
 mutants: $(SRAM_RUN_LIB)
 	signoff run signoff/hga_top.toml --only mutants --out $(BUILD)/signoff/mutants_top -j $(THREADS)
 

@@ -12,6 +12,19 @@ A1_TOP_DIR   := $(BUILD)/hga_top_a1
 $(A1_RTL_FILES): $(A1_SRC)/patched
 
 # =============================================================================
+# Model and testbench
+# =============================================================================
+
+# The A1 testbench's twelve runs under the sign-off command, on the patched
+# copy of the RTL
+.PHONY: bench-a1 model-a1
+bench-a1: $(SRAM_RUN_LIB) $(A1_SRC)/patched
+	signoff run signoff/hga_top_a1.toml --only lock,design,bench --out $(BUILD)/signoff/bench_a1 -j $(THREADS)
+
+model-a1: $(A1_SRC)/patched
+	python3 $(A1_SRC)/model/run.py
+
+# =============================================================================
 # Synthesis of the A1 RTL
 # =============================================================================
 
