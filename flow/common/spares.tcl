@@ -23,9 +23,14 @@ set spare_mix {
     TIEHIx1   1
 }
 
-# Two tie-low cells hold the inputs of a cluster, about fifteen pins each
+# A level may give its clusters other mixes in turn
+if {![info exists spare_mixes]} {
+    set spare_mixes [list $spare_mix]
+}
+
+# Tie-low cells hold the inputs of a cluster, one for each 16 pins or part
 set spare_tie_master  TIELOx1
-set spare_ties        2
+set spare_tie_pins    16
 
 proc spare_master {name} {
     set master [[ord::get_db] findMaster ${name}_ASAP7_75t_$::spare_flavour]
@@ -64,6 +69,17 @@ proc spare_occupancy {block bin} {
         lassign [$inst getLocation] x y
         set key [list [expr {$x / $step}] [expr {$y / $step}]]
         dict incr used $key [expr {[$master getWidth] * [$master getHeight]}]
+    }
+
+    # Bins under a placement blockage are no room for spares, because the
+    # rows there are kept for other cells or for none
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        for {set column [expr {[$box xMin] / $step}]} {$column <= ([$box xMax] - 1) / $step} {incr column} {
+            for {set row [expr {[$box yMin] / $step}]} {$row <= ([$box yMax] - 1) / $step} {incr row} {
+                dict unset rows [list $column $row]
+            }
+        }
     }
     return [list $rows $used $step]
 }
@@ -127,9 +143,20 @@ proc spare_free_spot {occupancy x y radius fill_limit} {
 # input pin goes to a tie-low net, outputs stay open, and cells and tie nets
 # are dont_touch so that no repair reuses them.
 proc add_spare_cluster {block index x y} {
+    set mix [lindex $::spare_mixes [expr {$index % [llength $::spare_mixes]}]]
+    set inputs 0
+    foreach {name count} $mix {
+        foreach mterm [[spare_master $name] getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+                incr inputs $count
+            }
+        }
+    }
+    set tie_count [expr {($inputs + $::spare_tie_pins - 1) / $::spare_tie_pins}]
+
     set cells {}
     set ties {}
-    for {set tie 0} {$tie < $::spare_ties} {incr tie} {
+    for {set tie 0} {$tie < $tie_count} {incr tie} {
         set inst [odb::dbInst_create $block [spare_master $::spare_tie_master] spare_${index}_low$tie]
         set net  [odb::dbNet_create $block spare_${index}_tie$tie]
         $net setSigType SIGNAL
@@ -140,7 +167,7 @@ proc add_spare_cluster {block index x y} {
 
     set number 0
     set pin 0
-    foreach {name count} $::spare_mix {
+    foreach {name count} $mix {
         for {set copy 0} {$copy < $count} {incr copy} {
             set inst [odb::dbInst_create $block [spare_master $name] [format spare_%d_%02d $index $number]]
             incr number
@@ -149,7 +176,7 @@ proc add_spare_cluster {block index x y} {
                 if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
                     continue
                 }
-                $iterm connect [lindex $ties [expr {$pin % $::spare_ties}]]
+                $iterm connect [lindex $ties [expr {$pin % $tie_count}]]
                 incr pin
             }
             lappend cells $inst

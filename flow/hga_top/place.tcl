@@ -51,53 +51,60 @@ detailed_placement
 # Spare cells
 # =============================================================================
 
-# The top's own logic sits in the edge strips and the horizontal channel,
-# which the slices bound. Clusters go to the west and east strips at a
-# quarter and three quarters of the slices' height, to the north strip at a
-# quarter, half and three quarters of the core's width, and to the middle
-# of the horizontal channel. The south strip keeps its rows for the
-# readout move.
-set dbu  [$block getDefUnits]
-set core [$block getCoreArea]
-set die_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set slices_left   [$core xMax]
-set slices_right  [$core xMin]
-set slices_bottom [$core yMax]
-set slices_top    [$core yMin]
-set channel_low   [$core yMin]
-set channel_high  [$core yMax]
+# The top's own logic lies along the edge strips and the horizontal channel,
+# unevenly: the south strip carries the repeaters of the southern row's
+# streams, and the east and west strips hold most of their cells near the
+# corners. The clusters go where that logic is, by a farthest-point choice
+# over the top's own cells: the first at the cell nearest their centroid,
+# each next one at the cell farthest from every cluster so far. That keeps
+# the largest distance from any of the top's cells to a cluster near its
+# least for the number of clusters.
+set logic_points {}
+set sum_x 0
+set sum_y 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] eq $tap_master} {
         continue
     }
     set box [$inst getBBox]
-    set slices_left   [expr {min($slices_left, [$box xMin])}]
-    set slices_right  [expr {max($slices_right, [$box xMax])}]
-    set slices_bottom [expr {min($slices_bottom, [$box yMin])}]
-    set slices_top    [expr {max($slices_top, [$box yMax])}]
-    if {[$box yMax] <= $die_middle_y} {
-        set channel_low [expr {max($channel_low, [$box yMax])}]
-    } else {
-        set channel_high [expr {min($channel_high, [$box yMin])}]
+    lappend logic_points [list [$box xCenter] [$box yCenter]]
+    incr sum_x [$box xCenter]
+    incr sum_y [$box yCenter]
+}
+set centre_x [expr {$sum_x / [llength $logic_points]}]
+set centre_y [expr {$sum_y / [llength $logic_points]}]
+
+set first {}
+set first_distance {}
+foreach point $logic_points {
+    set distance [expr {hypot([lindex $point 0] - $centre_x, [lindex $point 1] - $centre_y)}]
+    if {$first eq {} || $distance < $first_distance} {
+        set first $point
+        set first_distance $distance
     }
 }
-
-set west_x    [expr {([$core xMin] + $slices_left) / 2.0 / $dbu}]
-set east_x    [expr {($slices_right + [$core xMax]) / 2.0 / $dbu}]
-set north_y   [expr {($slices_top + [$core yMax]) / 2.0 / $dbu}]
-set channel_y [expr {($channel_low + $channel_high) / 2.0 / $dbu}]
-set low_y     [expr {($slices_bottom + ($slices_top - $slices_bottom) / 4.0) / $dbu}]
-set high_y    [expr {($slices_bottom + 3 * ($slices_top - $slices_bottom) / 4.0) / $dbu}]
-set core_left [expr {[$core xMin] / double($dbu)}]
-set width     [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
-
-set spare_points [list \
-    [list $west_x $low_y] [list $west_x $high_y] \
-    [list $east_x $low_y] [list $east_x $high_y] \
-    [list [expr {$core_left + $width / 4}] $north_y] \
-    [list [expr {$core_left + $width / 2}] $north_y] \
-    [list [expr {$core_left + 3 * $width / 4}] $north_y] \
-    [list [expr {$core_left + $width / 2}] $channel_y]]
+set chosen [list $first]
+set nearest [lmap point $logic_points {expr {hypot([lindex $point 0] - [lindex $first 0], [lindex $point 1] - [lindex $first 1])}}]
+while {[llength $chosen] < $spare_clusters} {
+    set far_index 0
+    set far_distance -1
+    set index 0
+    foreach distance $nearest {
+        if {$distance > $far_distance} {
+            set far_distance $distance
+            set far_index $index
+        }
+        incr index
+    }
+    set next [lindex $logic_points $far_index]
+    lappend chosen $next
+    set nearest [lmap point $logic_points distance $nearest {
+        expr {min($distance, hypot([lindex $point 0] - [lindex $next 0], [lindex $point 1] - [lindex $next 1]))}
+    }]
+}
+set dbu [$block getDefUnits]
+set spare_points [lmap point $chosen {list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]}]
 
 source $common_dir/spares.tcl
 place_spare_clusters $block $spare_points $spare_radius $spare_fill_limit $reports_dir/spares.rpt
