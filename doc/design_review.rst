@@ -180,3 +180,101 @@ The cases of the second review are listed in the following table.
      - ``+test=hlg`` sends scene light (0.8, 0.4, 0.4), which must not be
        flagged outside BT.709 or P3, and ``+test=vectors`` replays it from
        the reference model's ``hlg_gray_red`` case.
+
+4. Review of release 1.1
+========================
+
+The spare cells and revision A1 (sections 3.6, 7.4 and 14) were reviewed in
+the same way while they were laid out, from the requirements, the change and
+those sections alone. The cases are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - A1-1
+     - Synthesis may fold the overlay enable and the flag into each color
+       bit's select. Gating the three ``OVERLAY`` register outputs then loads
+       each x1 spare with about 24 pins.
+     - medium
+     - The ECO gates neither the enables nor the flag nets. It finds the
+       select's own input pins on each flag's buffer tree, in the fan-in of
+       the 24 color bits, and moves only those pins (five in the routed
+       slice) to the gated flags. The word's flag bits and the statistics
+       keep the original nets.
+     - The A1 ECO stage's record (``runs/revision_a1_eco.rst``), the
+       equivalence of the routed A1 slice with the A1 RTL, and the A1
+       sign-off run.
+   * - A1-2
+     - Spares and their tie nets are dont_touch, and the database refuses to
+       disconnect a pin of a dont_touch instance, so the first rewiring stops
+       the ECO.
+     - medium
+     - Seen in the first ECO trial (ODB-0370). The stage lifts dont_touch on
+       the one spare and tie net that it rewires, and sets it again after.
+     - The A1 ECO stage, which stops on any error.
+   * - A1-3
+     - The spare flop is on no scan chain and has no reset. A fix that uses
+       it cannot be shifted, starts unknown, and may take a clock behind a
+       bank gate.
+     - medium
+     - Revision A1 uses no flop. Section 7.4 states what a fix that uses the
+       flop must do. The unused flops have their clock pin tied low and are
+       no clock sink, and the scan checks count scan flops alone.
+     - Sign-off's clocks and crossings checks (no register with a switching
+       clock and no clock), and the floorplan check's chains, on the 1.1
+       layouts.
+   * - A1-4
+     - The reach is stated to a grid point, but a cluster may move 12 µm
+       from its point. At the top, the horizontal channel has one cluster
+       for about 570 µm, and a cell where it meets the first vertical
+       channel is about 146 µm from it.
+     - low
+     - Measured on the laid-out top, the eight fixed points left the south
+       strip's 2,743 cells without a cluster and a cell 206 µm from one. The
+       top now has sixteen clusters of nine cells, chosen farthest-point over
+       its own cells, and every top cell is within 93 µm of one. Section
+       7.4 gives the reach of both levels as laid out.
+     - ``make spare-reach`` on each level's placed DEF
+       (``runs/spare_cells.rst``).
+   * - A1-5
+     - With thresholds out of order (``ZONE1`` = 1000, ``ZONE2`` = 500,
+       ``Y`` = 600) the zone is 1 and the overlay shows, although ``Y`` is
+       below ``ZONE1``.
+     - low
+     - Kept: the compare with ``ZONE1`` alone exists only before the zone
+       register, and no register may be added. Section 3.6 states the rule
+       on the zone, and the interface asks for ascending thresholds.
+     - The model's test with thresholds out of order, and the A1 run at
+       ``Y`` = ``ZONE1`` - 1 and ``Y`` = ``ZONE1``.
+   * - A1-6
+     - Nothing stated keeps the ECO metal-only: antenna repair, timing repair
+       or new fill would add or move cells.
+     - low
+     - The stage runs no repair, keeps the fill, and compares every
+       instance's master, place and orientation with the start before it
+       routes. Sign-off's frozen check compares the base layers with the
+       routed slice of release 1.1.
+     - The frozen check of the A1 sign-off run, and the stage's own
+       comparison, seen to stop once on a layout with one cell moved.
+   * - A1-7
+     - One tie cell holding all 30 inputs of a cluster would break a fanout
+       limit that dont_touch keeps from repair.
+     - low
+     - None needed: each cluster has two tie-low cells, which take the
+       inputs in turn, 15 each.
+     - Sign-off's electrical check (no fanout limit in the kit or the SDC,
+       and no slew or capacitance miss).
+
+The points that were checked and held were the token pixel of an apply that
+changes ``ZONE1`` and ``OVERLAY`` together, ``ZONE1`` = 0 and its largest
+value, the flags and statistics, the flop's clock pin, the 19 µm grid
+distance, the utilization of the spares (0.2 points) and the room for a
+cluster in a window that is 40% full. Finding A1-7 assumed one tie cell a
+cluster. The slice has two, and a top cluster of nine has one for its 15
+inputs.

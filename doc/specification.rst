@@ -722,11 +722,11 @@ the south strip keeps free rows for the new port buffers.
 Both levels carry spare cells from release 1.1, so that a logic fix after
 tape-out can be made in the metal layers alone. The count is about 1% of each
 level's placed cells, which leaves several spares of each kind within a short
-wire of any point and costs 0.2 points of utilization. The cells come in
-clusters of 18, whose mix is given in the following table. Inverters and
-two-input NAND and NOR gates make up most of a small fix, so they take nine
-places. The kit has no two-input mux, so an AO22 with one of the inverters
-stands in for it.
+wire of any point and costs 0.2 points of utilization. The slice's cells
+come in clusters of 18, whose mix is given in the following table.
+Inverters and two-input NAND and NOR gates make up most of a small fix, so
+they take nine places. The kit has no two-input mux, so an AO22 with one of
+the inverters stands in for it.
 
 =================== ====== ===================================================
 Cell (LVT)          Count  Use in a fix
@@ -749,8 +749,10 @@ Every input of a spare is tied low, its output is left open, and the cells
 and their tie nets are dont_touch, so no repair step reuses them. The flop's
 clock pin is tied low as well, so the flop is no sink of the clock tree and
 the tree is the same with or without it. A fix that uses the flop joins its
-clock pin to a leaf net of the tree and takes no scan chain. The cells use
-LVT, the flavour that most of the logic has.
+clock pin to a leaf net of the slice's root gate, not of an SRAM bank's gate,
+and builds its reset into the data input, because the flop has no reset and
+takes no scan chain. Such a flop is then a listed scan exception. The cells
+use LVT, the flavour that most of the logic has.
 
 The spares are placed by the place stage after global placement and timing
 repair, and the legalizer then makes room for them. In the slice the clusters
@@ -758,20 +760,45 @@ stand on a grid of 5 x 5 tiles over the core (26.8 µm tiles), so that no
 point of the core is more than 19 µm from a grid point. Each cluster goes to
 the nearest window of 6.5 x 6.5 µm within 12 µm of its point whose rows are at
 most 40% full, or else to the emptiest such window, which takes it off the
-SRAMs and into the sparse regions of the placement. The top has its own logic
-in the edge strips and the horizontal channel only. It gets eight clusters:
-two in the west strip and two in the east strip, at a quarter and three
-quarters of the slices' height, three along the north strip, and one in the
-middle of the horizontal channel. The south strip keeps its rows for the late
-change. The counts are given in the following table.
+SRAMs and into the sparse regions of the placement. No window under a
+placement blockage is taken.
 
-=============== ========== ============ ============= ===================
-Level           Clusters   Spare cells  Share of      Placement
-                                        placed cells
-=============== ========== ============ ============= ===================
-slice           25         450          about 1.0%    5 x 5 grid
-top             8          144          about 1.1%    strips and channel
-=============== ========== ============ ============= ===================
+The top's own logic lies thinly along about 2.5 mm of edge strips and
+channel, and unevenly: the south strip carries the repeaters of the southern
+row's streams, and the west and east strips hold most of their cells near
+the corners. The top therefore has sixteen clusters of nine cells, in two
+mixes that alternate and together hold the slice's mix, and the clusters go
+where the top's cells are. The first stands at the top's cell nearest the
+centroid of them all, and each next one at the cell that is farthest from
+every cluster so far, which keeps the largest distance from a cell to a
+cluster near its least for that number of clusters. Each point then goes to
+the nearest window within 8 µm that is at most 40% full, as in the slice. The
+rows kept free in the south strip for the late change lie under a placement
+blockage and take no cluster. The top's two mixes are given in the following
+table.
+
+=========== ========================================================= ======
+Mix         Cells                                                     Count
+=========== ========================================================= ======
+even        2 ``INVx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``,     9
+            ``XOR2x1``, ``TIELOx1``
+odd         ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``OAI21x1``,           9
+            ``AO22x1``, ``BUFx2``, ``DFFHQNx1``, ``TIEHIx1``,
+            ``TIELOx1``
+=========== ========================================================= ======
+
+The counts and the reach as laid out are given in the following table.
+The reach is the largest distance from a point of any placement row, and
+from any logic cell, to the nearest cluster's centre, as ``make spare-reach``
+measures it on each level's placed DEF.
+
+=============== ========== ============ ============= ============ ============
+Level           Clusters   Spare cells  Share of      Farthest     Farthest
+                                        placed cells  row point    logic cell
+=============== ========== ============ ============= ============ ============
+slice           25 of 18   450          1.0%          27.2 µm      27.2 µm
+top             16 of 9    144          1.0%          94.0 µm      92.6 µm
+=============== ========== ============ ============= ============ ============
 
 The outlines were set at RTL freeze from the utilization without spares
 (section 7.3), and that figure is still the one held to 51 to 55%. The

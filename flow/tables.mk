@@ -47,6 +47,18 @@ $(TOP_DIR)/cells_by_kind.rpt: $(KIND_TOP_DEF) scripts/cells_by_kind.py
 cells-by-kind: $(SLICE_DIR)/cells_by_kind.rpt $(TOP_DIR)/cells_by_kind.rpt
 
 # =============================================================================
+# Reach of the spare cells
+# =============================================================================
+
+# The farthest placement row point and logic cell from a spare cluster, on
+# the placed DEF of each level
+.PHONY: spare-reach
+spare-reach: $(SLICE_DIR)/placed.def $(TOP_DIR)/placed.def $(SLICE_DIR)/views/hga_slice.lef
+	python3 scripts/spare_reach.py --def $(SLICE_DIR)/placed.def $(addprefix --lef ,$(LEF_FILES))
+	python3 scripts/spare_reach.py --def $(TOP_DIR)/placed.def \
+	    $(addprefix --lef ,$(LEF_FILES) $(SLICE_DIR)/views/hga_slice.lef)
+
+# =============================================================================
 # Pin map of the top
 # =============================================================================
 
