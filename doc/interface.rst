@@ -198,7 +198,9 @@ In revision A1 each of the three overlay colors also needs the pixel's zone to
 be 1 or above, so a pixel in zone 0 takes ``PALETTE0`` whatever its flags. The
 zone counts the thresholds ``ZONE1`` to ``ZONE7`` that the pixel's luminance
 meets, and with ascending thresholds zone 1 or above means luminance at or
-above ``ZONE1``. The flags in [27:24] and every other output are unchanged
+above ``ZONE1``. Software must therefore write the thresholds in ascending
+order, as their reset values are. With thresholds out of order the zone still
+decides. The flags in [27:24] and every other output are unchanged
 (*Sorocaba-HGA specification*, section 3.6).
 
 5. Registers
