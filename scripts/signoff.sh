@@ -49,10 +49,11 @@ routed_a1=(SLICE_NETLIST=$BUILD/hga_slice_a1/final.v TOP_NETLIST=$BUILD/hga_top_
 # run, so every top-level run waits for it.
 step slice_layout make final-slice views-slice-corners handoff-slice THREADS=$THREADS BUILD=$BUILD
 
-# Revision A1: the metal-only fix on the routed slice, its views, its top,
-# and its overlay run on the A1 RTL and on the routed A1 slice
-step a1_layout     make final-slice-a1 views-slice-a1 synth-slice-a1 check-a1-abstract final-top-a1 \
-                        handoff-slice-a1 handoff-top-a1 a1-bench a1-bench-netlist THREADS=$THREADS BUILD=$BUILD
+# Revision A1: the metal-only fix on the routed slice, its views, and its
+# overlay run on the A1 RTL and on the routed A1 slice. Its top follows the
+# base top in the layout lane.
+step a1_layout     make final-slice-a1 views-slice-a1 synth-slice-a1 check-a1-abstract handoff-slice-a1 \
+                        a1-bench a1-bench-netlist THREADS=$THREADS BUILD=$BUILD
 
 # =============================================================================
 # Top, both revisions, beside the slice's sign-off run
@@ -63,6 +64,7 @@ step a1_layout     make final-slice-a1 views-slice-a1 synth-slice-a1 check-a1-ab
 lane_layout() {
     step top_layout    make final-top handoff-top THREADS=4 BUILD=$BUILD
     step eco_layout    make final-top-eco handoff-top-eco equiv-top-eco check-eco-sdc THREADS=4 BUILD=$BUILD
+    step a1_top_layout make final-top-a1 handoff-top-a1 THREADS=4 BUILD=$BUILD
     step own_base      make own-layout-checks BUILD=$BUILD "${routed_base[@]}"
     step own_eco       make own-layout-checks BUILD=$BUILD "${routed_eco[@]}"
     step a1_equiv      make equiv-slice-a1 THREADS=4 BUILD=$BUILD
@@ -99,7 +101,7 @@ step ir_sum_a1     make ir-sum BUILD=$BUILD SLICE_SIGNOFF_REPORT=$BUILD/signoff/
 # Summary
 # =============================================================================
 
-order=(slice_layout a1_layout slice_signoff slice_a1_signoff top_layout eco_layout a1_equiv own_base own_eco own_a1
+order=(slice_layout a1_layout slice_signoff slice_a1_signoff top_layout eco_layout a1_top_layout a1_equiv own_base own_eco own_a1
        own_bad own_a1_bad top_signoff eco_signoff top_a1_signoff ir_sum_base ir_sum_eco ir_sum_a1)
 echo
 passed=0
