@@ -189,6 +189,11 @@ $(A1_TOP_HANDOFF)/SHA256SUMS: $(A1_TOP_DIR)/final.gds $(A1_TOP_DIR)/final.v
 $(A1_DIR)/final.png: $(A1_DIR)/final.def flow/common/image.tcl
 	$(call layout_image,$<,$(SRAM_LEF),$@)
 
+# The spares that the fix used (black) among the others (grey), and the
+# wires of every net that it changed, colored by layer
+$(A1_DIR)/eco.png: $(A1_DIR)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --report $(A1_DIR)/reports/eco_a1.rpt --output $@
+
 # =============================================================================
 # Targets
 # =============================================================================
@@ -203,4 +208,4 @@ equiv-slice-a1:   $(A1_EQ_DIR)/pass
 final-top-a1:     $(A1_TOP_DIR)/final.def $(A1_TOP_DIR)/final.v $(A1_TOP_DIR)/final.gds
 handoff-slice-a1: $(A1_HANDOFF)/SHA256SUMS
 handoff-top-a1:   $(A1_TOP_HANDOFF)/SHA256SUMS
-image-slice-a1:   $(A1_DIR)/final.png
+image-slice-a1:   $(A1_DIR)/final.png $(A1_DIR)/eco.png

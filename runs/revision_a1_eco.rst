@@ -1,0 +1,111 @@
+=========================================
+Revision A1: overlay held off in zone 0
+=========================================
+
+1. Change and start
+===================
+
+Revision A1 shows the three overlay colors only for pixels in zone 1 or
+above (*Sorocaba-HGA specification*, sections 3.6 and 14). It is made on the
+routed and filled slice of release 1.1 by ``flow/hga_slice/eco_a1.tcl``
+(``make eco-slice-a1``), which rewires spare cells and adds, removes, moves
+and resizes no cell. The RTL, model and testbench changes are patches in
+``eco/hga_slice_a1/``, which make applies to copies of the frozen sources.
+
+The stage finds the select by query. The color bits of the false-color word
+are the S18 registers 0 to 23, and their fan-in holds 1,306 cells. The flag
+registers are found behind bits 24 to 26 of the word, through buffers and
+inverters, and the zone registers are the select's start points named for
+the zone. A select pin reads a flag if it is an input of a select cell other
+than a buffer or inverter, on a net of that flag's buffer tree. Five such pins
+were found. The flag nets themselves are left as they are, since the word's
+flag bits and the statistics read them too.
+
+2. Logic
+========
+
+With ``zone_low`` = NAND2(!z0, !z1), which is z0 | z1, a flag that the select
+reads true becomes NOR2(!flag, ``zone_zero``), where ``zone_zero`` =
+NOR2(``zone_low``, z2). A flag that the select reads inverted becomes
+OAI21(``zone_low``, z2, flag), which is !(flag & (z0 | z1 | z2)) in one gate.
+The stage takes the nearest free spare of each kind to a point halfway
+between the zone registers and the select pins, and uses an inverter of a
+flop's own buffer tree only where it drives fewer than three pins. The spares
+that the release build used are listed in the following table.
+
+============== ======================= ==================== ==========
+Spare          Cell                    Drives               From
+                                                            target, µm
+============== ======================= ==================== ==========
+spare_16_05    ``NAND2x1_ASAP7_75t_L`` ``zone_low``         13.1
+spare_16_01    ``INVx1_ASAP7_75t_L``   z2, from its QN      13.3
+spare_16_07    ``NOR2x1_ASAP7_75t_L``  ``zone_zero``        13.3
+spare_16_08    ``NOR2x1_ASAP7_75t_L``  BT.709 flag, shown   13.7
+spare_16_06    ``NOR2x1_ASAP7_75t_L``  P3 flag, shown       13.7
+spare_16_10    ``OAI21x1_ASAP7_75t_L`` BT.2020 flag, hidden 13.2
+============== ======================= ==================== ==========
+
+All six come from cluster 16, at (33.5, 87.7) µm, 13 µm from the point
+between the zone registers at (34.6, 99.8) µm and the select at
+(40.2, 101.5) µm. The five select pins that were moved are listed in the
+following table.
+
+================ ================ ===========================
+Pin              Old net          New net
+================ ================ ===========================
+``_47538_/D``    ``_10328_``      ``a1_flag709_shown``
+``_47487_/A2``   ``_10328_``      ``a1_flag709_shown``
+``_47486_/B1``   ``net1353``      ``a1_flagp3_shown``
+``_47486_/A1``   ``net1353``      ``a1_flagp3_shown``
+``_47493_/A``    ``_09220_``      ``a1_flag2020_hidden``
+================ ================ ===========================
+
+Seventeen nets changed their pins: the six new ones, the six flag and zone
+nets that the spares now load, the three flag nets that lost select pins, and
+the two tie nets of cluster 16. Their wires were taken out and routed again with the router's
+global and detailed steps, on M2 to M6, with the fill in place. The detailed
+router ended with no violation and the antenna check with no fault.
+
+3. Timing through the change
+============================
+
+The change adds two or three gates between the zone registers and the
+select, on paths that had +117.7 ps of setup slack at SS. Three trials were
+run on the routed slice of release 1.1 (the layout of ``0103260``, which the
+release build repeats), with earlier forms of the stage script. Slack is the
+worst path through the change, at SS for setup and FF for hold, from the
+router's extraction.
+
+===== ================================================== ========== ========
+Trial Logic and choice of spares                         Setup, ps  Hold, ps
+===== ================================================== ========== ========
+base  before the change, paths through the flag pins     +117.7     +106.6
+E1    NOR2 and inverter per flag, z2 from the existing   -45.8      +149.4
+      inverter, spares nearest the select's centre
+E2    OAI21 for the inverted reader, spares nearest the  +1.0       \-
+      point between zone registers and select
+E3    as E2, z2 from a spare inverter on its QN, since   +49.2      +136.6
+      the existing one already drove three pins
+===== ================================================== ========== ========
+
+In E1 the path ran from ``out_zone[2]`` through the existing inverter
+``_47500_``, which then drove five pins (90.4 ps), and two spare NOR2 gates
+into the P3 term of the select, and the BT.2020 gate came from cluster 21,
+24 µm away. E2 kept every gate in cluster 16 but still went through
+``_47500_``. E3 is the committed stage. Its worst path now starts at the P3
+flag register, whose QN drives the spare NOR2 and the 75 µm wire to the
+select directly:
+
+.. code-block:: text
+
+   u_pixel_path.u_containment.out_p3$_DFF_P_/QN   169.3   373.2 ^
+   spare_16_06/Y (NOR2x1_ASAP7_75t_L)              70.0   443.2 v
+   _47486_/Y (AO33x2_ASAP7_75t_R)                 112.9   556.1 v
+   ...
+   u_pixel_path.u_false_color.s18_data[20]$_DFF_P_/D   1009.9   49.2 (MET)
+
+The stage stops if setup or hold through the change is negative. Before it
+routes, it compares every instance's master, place and orientation with the
+start, and stops on any difference. That comparison was seen to stop once, on
+a copy of the stage that moved ``spare_0_00`` by two sites: ``cell spare_0_00
+changed``.
