@@ -60,6 +60,16 @@ Pin              Old net          New net
 ``_47493_/A``    ``_09220_``      ``a1_flag2020_hidden``
 ================ ================ ===========================
 
+The picture below shows the change on the routed slice: the six spares that
+it used (black) among the other spares (grey), the SRAMs, and the wires of
+every net that it changed, colored by layer (M2 blue, M3 green, M4 orange, M5
+red, M6 purple). The long M6 runs are the flag nets from the containment
+registers in the east half, which already crossed to the select and now also
+reach cluster 16.
+
+.. image:: ../doc/images/hga_slice_a1_eco.png
+   :width: 450
+
 Seventeen nets changed their pins: the six new ones, the six flag and zone
 nets that the spares now load, the three flag nets that lost select pins, and
 the two tie nets of cluster 16. Their wires were taken out and routed again with the router's

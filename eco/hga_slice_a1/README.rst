@@ -133,6 +133,14 @@ table.
        in every frame
      - ``BENCH FAIL 8 errors``: the six ``Y = ZONE1`` cases and both token
        counts not reached
+   * - ``make a1-bench-netlist``, the A1 testbench's ``a1_overlay`` with
+       every slice taken from the routed A1 slice's netlist (the rest of the
+       block RTL), from X, with the kit's cell models at zero delay
+     - ``BENCH PASS``, every case reached
+   * - ``make a1-bench-netlist-base``, the same run on the base's routed
+       slice
+     - ``BENCH FAIL``, all errors false-color mismatches, and the target
+       exits with an error
    * - ``signoff run signoff/hga_slice_a1.toml --only lock,design,bench``,
        with ``a1_overlay`` among the design's runs
      - bench 16 of 16 items passed in Verilator, ``a1_overlay`` included
