@@ -758,9 +758,9 @@ The spares are placed by the place stage after global placement and timing
 repair, and the legalizer then makes room for them. In the slice the clusters
 stand on a grid of 5 x 5 tiles over the core (26.8 µm tiles), so that no
 point of the core is more than 19 µm from a grid point. Each cluster goes to
-the nearest window of 6.5 x 6.5 µm within 12 µm of its point whose rows are at
-most 40% full, or else to the emptiest such window, which takes it off the
-SRAMs and into the sparse regions of the placement. No window under a
+the nearest window of 6.5 x 6.5 µm, searched 12 µm from its point in x and
+in y, whose rows are at most 40% full, or else to the emptiest such window,
+which takes it off the SRAMs and into the sparse regions of the placement. No window under a
 placement blockage is taken.
 
 The top's own logic lies thinly along about 2.5 mm of edge strips and
@@ -772,7 +772,8 @@ where the top's cells are. The first stands at the top's cell nearest the
 centroid of them all, and each next one at the cell that is farthest from
 every cluster so far, which keeps the largest distance from a cell to a
 cluster near its least for that number of clusters. Each point then goes to
-the nearest window within 8 µm that is at most 40% full, as in the slice. The
+the nearest window, searched 8 µm in x and y, that is at most 40% full, as in
+the slice. The
 rows kept free in the south strip for the late change lie under a placement
 blockage and take no cluster. The top's two mixes are given in the following
 table.
@@ -1137,3 +1138,27 @@ Nothing changes at the ports of the slice or of the block. The port names,
 edges and budgets, the latency of 21 cycles and the register map are those of
 release 1.1, and only the color field of the false-color word follows the new
 select.
+
+In the layout the select's own input pins that read a flag are moved to a
+gated copy of that flag, and the flag nets stay as they are for the word's
+flag bits and the statistics. The gating uses six spares of one cluster, as
+listed in the following table, where z0 to z2 are the zone register's bits.
+
+==================== ================ =========================================
+Net                  Spare            Function
+==================== ================ =========================================
+``zone_low``         ``NAND2x1``      z0 or z1, from the registers' QN outputs
+z2                   ``INVx1``        z2, from its register's QN output
+``zone_zero``        ``NOR2x1``       no zone bit set
+BT.709 flag, shown   ``NOR2x1``       flag and not ``zone_zero``, for pins
+                                      that read the flag true
+P3 flag, shown       ``NOR2x1``       the same for P3
+BT.2020 flag, hidden ``OAI21x1``      not (flag and (z0 or z1 or z2)), for
+                                      the pin that reads the flag inverted
+==================== ================ =========================================
+
+The gating adds two or three gates between the zone register and the select,
+on paths that had 117.7 ps of setup slack at SS. The routed A1 slice keeps
+49.2 ps on them. The record of the change is *Revision A1: overlay held off in
+zone 0* in ``runs/``.
+
