@@ -1049,6 +1049,58 @@ the 0.13 µm2 of the first plan. The outline was set from the placed netlist
 for this reason (section 7.3). The top's own logic is well under its estimate,
 and 63% of its routed cells are buffers that layout added.
 
+10.4 Release 1.1
+----------------
+
+Release 1.1 adds the spare cells (section 7.4) and lays both levels out
+again, and revision A1 changes only the slice's metal. Run C3 is ``make
+cells-by-kind`` on the routed DEFs of ``make signoff`` on a clean checkout of
+the release 1.1 commit (``e42579f``). The counts by kind are compared with
+release 1.0's (C2) in the following table.
+
+==================== ============ ============ ============ ============ ============ ============
+Kind                 Slice, 1.0   Slice, 1.1   Top, 1.0     Top, 1.1     Rev. B, 1.0  Rev. B, 1.1
+==================== ============ ============ ============ ============ ============ ============
+tie cells            30           30           24           24           24           24
+synthesis logic      33,410       33,410       3,283        3,284        3,283        3,284
+scan flops           9,318        9,318        1,458        1,458        1,458        1,458
+clock gates          4            4            0            0            0            0
+clock tree buffers   282          365          170          211          170          211
+hold buffers         1,398        1,298        1,062        1,478        1,060        1,477
+port buffers         317          317          293          294          292          293
+repair buffers       2,523        2,523        6,757        7,444        6,805        7,454
+late-change          0            0            0            0            400          399
+repeaters
+**Placed cells**     **47,282**   **47,265**   **13,047**   **14,193**   **13,492**   **14,600**
+spare cells          0            450          0            144          0            144
+==================== ============ ============ ============ ============ ============ ============
+
+Revision A1's slice has the same cells as the slice of release 1.1. The slice
+kept its count: the tree has 83 more buffers and hold repair 100 fewer. The
+top grew by 1,146 placed cells. Its synthesis is the same, and the growth is
+layout's: 416 more hold buffers, most of them from the last hold repair after
+routing (587 buffers against 277 in release 1.0), which brings every path to
+the flow's margin of 15 ps, and 687 more repair buffers on the long wires.
+Both follow from the new placement of the top's cells around the spare
+clusters, and neither level's ceiling is near (24,000 cells at the top).
+
+The corrected plan is raised for the top to cover release 1.1, as shown in
+the following table.
+
+=============================== ========== ============== ============== =========
+Figure                          Statement  Corrected plan Routed (C3),   Ceiling
+                                of work    1.0 / 1.1      base / rev. B
+=============================== ========== ============== ============== =========
+slice cells, spares aside       27,000     47,300 /       47,265         54,000
+                                           47,300
+top cells, slices and spares    12,000     13,500 /       14,193 /       24,000
+excluded                                   14,700         14,600
+cells in all, 8 slices and top  228,000    391,900 /      392,313 /
+                                           393,100        392,720
+spare cells                     \-         \- / 3,744     3,744
+SRAM macros                     64         64             64
+=============================== ========== ============== ============== =========
+
 11. Scan
 ========
 
