@@ -119,3 +119,65 @@ routes, it compares every instance's master, place and orientation with the
 start, and stops on any difference. That comparison was seen to stop once, on
 a copy of the stage that moved ``spare_0_00`` by two sites: ``cell spare_0_00
 changed``.
+
+4. Equivalence and sign-off
+===========================
+
+In run R11 (``make signoff`` on a clean checkout of ``e42579f``,
+``runs/release_1_1_signoff.rst``) the equivalence step proved the routed A1
+slice equal to the A1 RTL, and the same proof against the frozen RTL found
+them unequal, as it must (``tools/logs/eqcheck_slice_a1.log``). With the base
+synthesis's hints the proof against the A1 RTL had not ended after 17
+minutes in a trial; with the A1 synthesis's hints it took 240 s. The verdict
+lines are the following.
+
+.. code-block:: text
+
+   make equiv-slice-a1        Verdict: EQUIVALENT (exit 0)
+   make equiv-a1-frozen-bad   Found difference for PO: fc_data[0] (index 0)
+                              Verdict: NOT-EQUIVALENT (exit 1)
+
+The A1 sign-off run (``signoff/hga_slice_a1.toml``) compares the routed A1
+slice with the routed and filled slice of release 1.1 in its ``frozen``
+check, and its ``equiv`` and ``rtl`` checks with the A1 synthesis and the A1
+RTL. Its lines are the following.
+
+.. code-block:: text
+
+   frozen   base_layers: 0 changes; ports: 0 changes; pins: 0 changes;
+            pin_order: 0 changes; outline: 0 changes; clock_tree: 0 changes
+   equiv    229 of 229 outputs, 9322 of 9322 registers' next states proved
+            equal to the synthesised netlist
+   rtl      229 of 229 outputs, 8290 of 9322 registers' next states proved
+            equal to the RTL; 0 differences in 64 random runs of 20000 cycles
+   figures  cells_added 0, cells_removed 0, cells_moved 0, cells_resized 0,
+            nets_rerouted 17
+   SIGNOFF PASS hga_slice_a1: 29 passed; not applicable: antenna, rebuilt,
+            levels, faults, record
+
+The ``rtl`` check leaves 1,032 of 29,355 compare points to its random runs,
+against 1,030 for the base slice, among them the containment's flag
+registers. The overlay run of the A1 testbench passed on the routed A1 slice
+(``make a1-bench-netlist``) and failed on the base's routed slice with
+false-color mismatches alone (``make a1-bench-netlist-base``), for example:
+
+.. code-block:: text
+
+   ERROR cycle 4897: slice 0 fc_data 31ff00ff, expected 31000000 (pixel of
+         cycle 4876 at 0 in line 0, Y'CbCr 512 2304 2048)
+
+Sign-off's whole-run setup and hold slack of the A1 slice are those of the
+base slice (+23.1 ps at SS and +9.2 ps at FF), because the worst paths lie
+elsewhere. Its mutants (27 of 30 and 18 of 20, with the overlay run counted
+as an extra bench), coverage (99.7% of lines, 98.5% of branches), power
+(28.09 mW) and IR drop (0.89% VDD, 1.03% VSS) are within the limits.
+
+5. What was not checked
+=======================
+
+The paths through the change were timed by the router's extraction in the
+stage and by sign-off's whole run, which reports only the worst path of the
+slice, so the +49.2 ps above is the stage's figure. No GDS of the two
+slices was compared layer by layer. Sign-off's ``base_layers`` check compares
+cells, places and fill, which is what a change of the base layers would
+move.
