@@ -126,7 +126,7 @@ changed``.
 In run R11 (``make signoff`` on a clean checkout of ``e42579f``,
 ``runs/release_1_1_signoff.rst``) the equivalence step proved the routed A1
 slice equal to the A1 RTL, and the same proof against the frozen RTL found
-them unequal, as it must (``tools/logs/eqcheck_slice_a1.log``). With the base
+them unequal, as it must (``tools/logs/equivalence_slice_a1.log``). With the base
 synthesis's hints the proof against the A1 RTL had not ended after 17
 minutes in a trial; with the A1 synthesis's hints it took 240 s. The verdict
 lines are the following.

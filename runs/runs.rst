@@ -182,3 +182,93 @@ stage does not produce.
      - 0
      - 7,554, 1,610, 1,691
      - release_signoff.rst
+   * - slice with spare cells, before the release (``e42579f``'s layout)
+     - slice
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +23.1
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 7,579
+     - spare_cells.rst
+   * - top with eight fixed spare clusters at ``53c168c``
+     - top
+     - GDS, sign-off slack, electrical, clocks, placement, routing, sdc
+     - +31.4
+     - 0
+     - +12.3 (FF)
+     - 0
+     - \-
+     - \-
+     - spare_cells.rst
+   * - revision A1 trials E1 to E3 on the routed slice of 1.1
+     - slice, rev. A1
+     - ECO stage, paths through the change
+     - -45.8, +1.0, +49.2
+     - \-
+     - +149.4, \-, +136.6
+     - \-
+     - 0
+     - \-
+     - revision_a1_eco.rst
+   * - ``make signoff`` at ``e42579f`` (R11)
+     - slice
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +23.1
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 7,579
+     - release_1_1_signoff.rst
+   * - ``make signoff`` at ``e42579f`` (R11)
+     - slice, rev. A1
+     - metal-only ECO, GDS, whole sign-off, SIGNOFF PASS
+     - +23.1
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 7,579
+     - release_1_1_signoff.rst
+   * - ``make signoff`` at ``e42579f`` (R11)
+     - top
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +72.7
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 1,711
+     - release_1_1_signoff.rst
+   * - ``make signoff`` at ``e42579f`` (R11)
+     - top, rev. B
+     - ECO, GDS, whole sign-off, SIGNOFF PASS
+     - +15.1
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 1,780
+     - release_1_1_signoff.rst
+   * - ``make signoff`` at ``e42579f`` (R11)
+     - top, rev. A1
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +72.7
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 1,711
+     - release_1_1_signoff.rst
+   * - own checks in ``make signoff`` at ``e42579f`` (R11)
+     - both, flat, three revisions
+     - routed netlists with parasitics
+     - +14.1
+     - \-
+     - +8.8 (FF)
+     - \-
+     - \-
+     - \-
+     - excerpts/own_checks_1_1.txt
