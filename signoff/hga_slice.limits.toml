@@ -12,6 +12,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.5   # each SRAM taken at 1.5 mW active
+workload = "test=workload"          # the bench's workload run, whole
+mode = "func"
+corner = "TT"
 
 # Clocks by mode: the first entry that matches binds
 [[timing.clock]]
@@ -46,3 +49,8 @@ min = 1.06
 figure = "die_area_um2"
 min = 18312
 max = 18313
+
+# Power on the workload run, each SRAM at 1.5 mW: at most 85% of release 1.1's 28.09 mW
+[[goal]]
+figure = "power_mw"
+max = 23.9

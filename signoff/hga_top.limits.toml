@@ -10,6 +10,11 @@ ir_drop_pct = 1.5                   # the top's share of the 3% per rail; each s
 top_layer = "M7"
 top_supply_layer = "M7"
 
+[power]
+workload = "test=workload"          # the bench's workload run, whole
+mode = "func"
+corner = "TT"
+
 [timing]
 max_delay_ns = 0.94                 # bound on a crossing or asynchronous input: one core clock period
 
@@ -96,3 +101,8 @@ max = 22                            # constant pixel-in to false-color-out laten
 figure = "die_area_um2"
 min = 194566
 max = 194567
+
+# Power of the whole block, eight slices and the top, on the workload run: at most 85% of release 1.1's 228.2 mW
+[[goal]]
+figure = "power_mw"
+max = 194.0
