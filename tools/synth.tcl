@@ -14,6 +14,8 @@ set dont_use  {}
 set parameters {}
 set blackbox  {}
 set threads   1
+set clock_gate ""
+set gate_bits  ""
 set sources   {}
 
 set key ""
@@ -32,6 +34,8 @@ foreach word $argv {
             -param    { lappend parameters $word }
             -blackbox { lappend blackbox $word }
             -threads  { set threads $word }
+            -clock_gate { set clock_gate $word }
+            -gate_bits  { set gate_bits $word }
             default   { error "synth.tcl: unexpected word '$word' after '$key'" }
         }
     }
@@ -91,6 +95,14 @@ set_clock_latency 0 [all_clocks]
 # Synthesis
 # =============================================================================
 
+# Register enables become clock gates of the named cell, in groups of the
+# given least and most bits. The test enable of each gate is tied low here
+# and taken to scan_en by the scan swap after the floorplan.
+if {$clock_gate ne ""} {
+    lassign [split $gate_bits :] least most
+    set_clock_gating -cells $clock_gate -min_bits $least -max_bits $most
+}
+
 # High effort gave about 4% fewer slice cells than the default
 synthesize -effort high -stages $out/stages
 
@@ -99,6 +111,9 @@ synthesize -effort high -stages $out/stages
 # =============================================================================
 
 write_netlist $out/synth.v
+if {$clock_gate ne ""} {
+    write_hints $out/hints
+}
 write_register_record $out/registers.tsv
 
 report_results                  > $out/results.rpt

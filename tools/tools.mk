@@ -26,7 +26,9 @@ EQUIVALENCE_SCRIPTS := tools/eqcheck/make_job.py tools/tools.mk
 # Synthesis
 # =============================================================================
 
-# $(call synthesize,TOP,FOLDER,SDC,PARAMETERS,BLACK_BOXES,EXTRA_LIBS)
+# $(call synthesize,TOP,FOLDER,SDC,PARAMETERS,BLACK_BOXES,EXTRA_LIBS,GATING)
+# GATING is a clock gate cell and the least and most bits behind one gate
+# (ICG 8:32), or empty for no clock gating
 define synthesize
 	@mkdir -p $(2)
 	@rm -f $(2)/synth.v
@@ -34,6 +36,7 @@ define synthesize
 	    $(addprefix -lib ,$(SS_LIBS) $(6) $(SRAM_LIB)) \
 	    $(foreach cell,$(SYNTH_DONT_USE),-dont_use '$(cell)') \
 	    $(addprefix -param ,$(4)) $(addprefix -blackbox ,$(5)) \
+	    $(if $(7),-clock_gate $(word 1,$(7)) -gate_bits $(word 2,$(7))) \
 	    -threads $(THREADS) -- $(RTL_FILES) > $(2)/synth.log 2>&1 \
 	    || { tail -n 20 $(2)/synth.log; exit 1; }
 	@grep -h '\[FLOW-040\]' $(2)/synth.log

@@ -38,6 +38,22 @@ def drop_output(text, top, name):
     return text[:start] + body + text[module_end:]
 
 
+def needed_keys(path):
+    """Job keys that synthesis names at the head of its hints, such as the
+    reading of clock gates as enables."""
+    if not os.path.isfile(path):
+        return []
+    keys = []
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            match = re.match(r"#\s*the job needs\s+(\w+):\s*(\S+)\s*$", line)
+            if match:
+                keys.append("%s: %s" % (match.group(1), match.group(2)))
+            elif not line.startswith("#"):
+                break
+    return keys
+
+
 def quoted(names):
     return ", ".join("'%s'" % name for name in names)
 
@@ -106,6 +122,7 @@ def main():
         lines.append("constants: {%s}" % ", ".join("%s: %s" % item for item in sorted(constants.items())))
     if arguments.hints:
         lines.append("hints: [%s]" % quoted([arguments.hints]))
+        lines += needed_keys(os.path.join(folder, arguments.hints, "hints.lec"))
     lines += [
         "budget_wall_s: %d" % arguments.wall,
         "threads: %d" % arguments.threads,
