@@ -88,11 +88,16 @@ kit: $(SRAM_RUN_LIB)
 
 SYNTH_COMMON := $(RTL_FILES) $(SYNTHESIS_SCRIPTS) /opt/signoff/sdc.tcl $(SS_LIBS) $(SRAM_LIB)
 
+# Enabled registers of the slice are clock gated in groups of 8 to 32 bits.
+# A gate's clock pin loads the tree as much as four or five flops, so fewer
+# bits would not pay, and more would need a tree behind each gate.
+SLICE_CLOCK_GATING ?= ICGx1_ASAP7_75t_R 8:32
+
 $(SLICE_DIR)/synth.inputs: $(SYNTH_COMMON) $(SLICE_SDC) FORCE
-	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_PARAMETERS) $(SYNTH_DONT_USE))
+	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_PARAMETERS) $(SYNTH_DONT_USE) $(SLICE_CLOCK_GATING))
 
 $(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.inputs
-	$(call synthesize,hga_slice,$(SLICE_DIR),constraints/hga_slice.func.sdc,$(SLICE_PARAMETERS),,)
+	$(call synthesize,hga_slice,$(SLICE_DIR),constraints/hga_slice.func.sdc,$(SLICE_PARAMETERS),,,$(SLICE_CLOCK_GATING))
 
 # The top takes the slice as a hardened block, timed by its view once the
 # slice has one
@@ -123,7 +128,7 @@ $(EQ_DIR)/equivalence.inputs: $(EQ_NETLIST) $(RTL_FILES) $(EQUIVALENCE_SCRIPTS) 
 	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(SLICE_PARAMETERS))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/equivalence.inputs $(SLICE_DIR)/synth.v
-	$(call equivalence,hga_slice,$(EQ_DIR),$(EQ_NETLIST),$(SLICE_PARAMETERS),scan_out,scan_en=0,$(SLICE_DIR)/stages,clk,)
+	$(call equivalence,hga_slice,$(EQ_DIR),$(EQ_NETLIST),$(SLICE_PARAMETERS),scan_out,scan_en=0,$(SLICE_DIR)/hints,clk,)
 
 TOP_EQ_DIR := $(TOP_DIR)/equivalence
 
@@ -195,6 +200,7 @@ signoff:
 include flow/flow.mk
 include flow/own_checks.mk
 include flow/tables.mk
+include flow/power.mk
 include flow/proofs.mk
 include flow/revision_a1.mk
 include flow/backend_a1.mk

@@ -31,11 +31,11 @@ model-a1: $(A1_SRC)/patched
 # The netlist that sign-off proves the routed A1 slice against
 $(A1_DIR)/synth.inputs: $(A1_RTL_FILES) $(SYNTHESIS_SCRIPTS) /opt/signoff/sdc.tcl $(SS_LIBS) $(SRAM_LIB) \
         $(SLICE_SDC) FORCE
-	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_PARAMETERS) $(SYNTH_DONT_USE))
+	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_PARAMETERS) $(SYNTH_DONT_USE) $(SLICE_CLOCK_GATING))
 
 $(A1_DIR)/synth.v: RTL_FILES = $(A1_RTL_FILES)
 $(A1_DIR)/synth.v: $(A1_DIR)/synth.inputs
-	$(call synthesize,hga_slice,$(A1_DIR),constraints/hga_slice.func.sdc,$(SLICE_PARAMETERS),,)
+	$(call synthesize,hga_slice,$(A1_DIR),constraints/hga_slice.func.sdc,$(SLICE_PARAMETERS),,,$(SLICE_CLOCK_GATING))
 
 # =============================================================================
 # ECO on the routed slice
@@ -99,7 +99,7 @@ $(A1_EQ_DIR)/equivalence.inputs: $(A1_DIR)/final.v $(A1_RTL_FILES) $(EQUIVALENCE
 
 $(A1_EQ_DIR)/pass: RTL_FILES = $(A1_RTL_FILES)
 $(A1_EQ_DIR)/pass: $(A1_EQ_DIR)/equivalence.inputs $(A1_DIR)/synth.v
-	$(call equivalence,hga_slice,$(A1_EQ_DIR),$(A1_DIR)/final.v,$(SLICE_PARAMETERS),scan_out,scan_en=0,$(A1_DIR)/stages,clk,)
+	$(call equivalence,hga_slice,$(A1_EQ_DIR),$(A1_DIR)/final.v,$(SLICE_PARAMETERS),scan_out,scan_en=0,$(A1_DIR)/hints,clk,)
 
 # Bad input: the same netlist against the frozen RTL. The proof must find
 # them unequal (not merely give no answer).
@@ -114,7 +114,7 @@ equiv-a1-frozen-bad: $(A1_DIR)/final.v
 	    exit $$status
 
 $(A1_EQ_FROZEN_DIR)/pass: $(A1_DIR)/final.v
-	$(call equivalence,hga_slice,$(A1_EQ_FROZEN_DIR),$(A1_DIR)/final.v,$(SLICE_PARAMETERS),scan_out,scan_en=0,$(SLICE_DIR)/stages,clk,)
+	$(call equivalence,hga_slice,$(A1_EQ_FROZEN_DIR),$(A1_DIR)/final.v,$(SLICE_PARAMETERS),scan_out,scan_en=0,$(SLICE_DIR)/hints,clk,)
 
 # Bad inputs of revision A1, each of which must fail: the routed A1 slice
 # against the frozen RTL, and the A1 overlay run on the frozen RTL and on

@@ -42,3 +42,36 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flops"
+
+# =============================================================================
+# Clock gates of synthesis
+# =============================================================================
+
+# Synthesis ties the test enable of the gates that it infers low. Each is
+# moved to scan_en, so that shift clocks every flop behind it. A test pin on
+# any other net is left as the RTL wired it.
+set gates_tied 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set test_net [$test_pin getNet]
+    if {$test_net eq "NULL" || $test_net eq $scan_enable} {
+        continue
+    }
+    set tied_low 0
+    foreach iterm [$test_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            set tied_low 1
+        }
+    }
+    if {!$tied_low} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+    incr gates_tied
+}
+
+puts "scan swap: $gates_tied clock gates take scan_en"
