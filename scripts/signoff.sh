@@ -30,6 +30,34 @@ step() {
     cat "$LOGS/$name.summary"
 }
 
+# A whole sign-off run passes only on its SIGNOFF PASS line. SIGNOFF OPEN
+# exits 0 with its misses on the pending list, so it is counted apart, with
+# the open rows shown under it.
+signoff_step() {
+    local name=$1
+    local config=$2
+    step "$name" signoff run "$config" -j "$SIGNOFF_THREADS" --record
+    local verdict
+    verdict=$(grep -h '^SIGNOFF ' "$LOGS/$name.log" | tail -n 1)
+    case "$verdict" in
+        "SIGNOFF PASS "*)
+            ;;
+        "SIGNOFF OPEN "*)
+            sed -i 's/^PASS /OPEN /' "$LOGS/$name.result"
+            {
+                cat "$LOGS/$name.result"
+                echo "      $verdict"
+                grep -h '^ *open \|\[open: ' "$LOGS/$name.log" | head -n 40 | sed 's/^ */      /'
+            } > "$LOGS/$name.summary"
+            cat "$LOGS/$name.summary"
+            ;;
+        *)
+            sed -i 's/^PASS /FAIL /' "$LOGS/$name.result"
+            sed -i '1s/^PASS /FAIL /' "$LOGS/$name.summary"
+            ;;
+    esac
+}
+
 # Netlists and parasitics of the routed levels, for the own checks
 routed_base=(SLICE_NETLIST=$BUILD/hga_slice/final.v TOP_NETLIST=$BUILD/hga_top/final.v
              SLICE_SPEF=$BUILD/hga_slice/final.spef TOP_SPEF=$BUILD/hga_top/final.spef)
@@ -75,8 +103,8 @@ lane_layout() {
 
 # Both slices' whole runs, one after the other
 lane_slices() {
-    step slice_signoff    signoff run signoff/hga_slice.toml -j "$SIGNOFF_THREADS" --record
-    step slice_a1_signoff signoff run signoff/hga_slice_a1.toml -j "$SIGNOFF_THREADS" --record
+    signoff_step slice_signoff    signoff/hga_slice.toml
+    signoff_step slice_a1_signoff signoff/hga_slice_a1.toml
 }
 
 lane_slices &
@@ -87,9 +115,9 @@ wait
 # Top sign-off, one whole run at a time
 # =============================================================================
 
-step top_signoff    signoff run signoff/hga_top.toml -j "$SIGNOFF_THREADS" --record
-step eco_signoff    signoff run signoff/hga_top_eco.toml -j "$SIGNOFF_THREADS" --record
-step top_a1_signoff signoff run signoff/hga_top_a1.toml -j "$SIGNOFF_THREADS" --record
+signoff_step top_signoff    signoff/hga_top.toml
+signoff_step eco_signoff    signoff/hga_top_eco.toml
+signoff_step top_a1_signoff signoff/hga_top_a1.toml
 
 # Drops of both levels added per rail, once each level's report exists
 step ir_sum_base   make ir-sum BUILD=$BUILD
@@ -105,15 +133,20 @@ order=(slice_layout a1_layout slice_signoff slice_a1_signoff top_layout eco_layo
        own_bad own_a1_bad top_signoff eco_signoff top_a1_signoff ir_sum_base ir_sum_eco ir_sum_a1)
 echo
 passed=0
+open=0
 failed=0
 for name in "${order[@]}"; do
     if [ -f "$LOGS/$name.result" ]; then
         cat "$LOGS/$name.result"
-        grep -q '^PASS' "$LOGS/$name.result" && passed=$((passed + 1)) || failed=$((failed + 1))
+        case "$(cut -c1-4 "$LOGS/$name.result")" in
+            PASS) passed=$((passed + 1)) ;;
+            OPEN) open=$((open + 1)) ;;
+            *)    failed=$((failed + 1)) ;;
+        esac
     else
         echo "FAIL  $name  (left no result)"
         failed=$((failed + 1))
     fi
 done
-echo "signoff: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "signoff: $passed passed, $open open, $failed failed"
+[ "$failed" -eq 0 ] && [ "$open" -eq 0 ]
