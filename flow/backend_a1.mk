@@ -209,3 +209,33 @@ final-top-a1:     $(A1_TOP_DIR)/final.def $(A1_TOP_DIR)/final.v $(A1_TOP_DIR)/fi
 handoff-slice-a1: $(A1_HANDOFF)/SHA256SUMS
 handoff-top-a1:   $(A1_TOP_HANDOFF)/SHA256SUMS
 image-slice-a1:   $(A1_DIR)/final.png $(A1_DIR)/eco.png
+
+# =============================================================================
+# Hand-off constraints, each read alone
+# =============================================================================
+
+# Every hand-off SDC of the base slice and of A1's slice is read alone in the
+# timer, on its own netlist, and must carry the mode's case analysis and the
+# derates. The bad input is the A1 functional SDC without its case analysis.
+HANDOFF_SDC_CHECKS := $(foreach level,hga_slice hga_slice_a1,$(foreach mode,func shift,$(level).$(mode)))
+HANDOFF_SDC_ENV     = LIBS="$(SS_LIBS) $(SRAM_RUN_LIB)" TOP=hga_slice
+
+.PHONY: check-handoff-sdc check-handoff-sdc-bad
+check-handoff-sdc: $(SLICE_DIR)/final.v $(SLICE_DIR)/final.func.sdc $(A1_FINAL_FILES) $(SRAM_RUN_LIB)
+	@mkdir -p $(BUILD)/handoff_sdc
+	for check in $(HANDOFF_SDC_CHECKS); do \
+	    level=$${check%.*}; mode=$${check#*.}; \
+	    $(HANDOFF_SDC_ENV) NETLIST=$(BUILD)/$$level/final.v SDC=$(BUILD)/$$level/final.$$mode.sdc \
+	        $(LAYOUT_RUN) scripts/handoff/read_sdc_alone.tcl > $(BUILD)/handoff_sdc/$$check.log 2>&1; \
+	    grep -h '^PASS\|^FAIL' $(BUILD)/handoff_sdc/$$check.log || { tail -n 5 $(BUILD)/handoff_sdc/$$check.log; exit 1; }; \
+	    grep -q '^PASS' $(BUILD)/handoff_sdc/$$check.log || exit 1; \
+	done
+
+check-handoff-sdc-bad: $(A1_FINAL_FILES) $(SRAM_RUN_LIB)
+	@mkdir -p $(BUILD)/handoff_sdc
+	grep -v '^set_case_analysis' $(A1_DIR)/final.func.sdc > $(BUILD)/handoff_sdc/no_case.func.sdc
+	if $(HANDOFF_SDC_ENV) NETLIST=$(A1_DIR)/final.v SDC=$(BUILD)/handoff_sdc/no_case.func.sdc \
+	        $(LAYOUT_RUN) scripts/handoff/read_sdc_alone.tcl > $(BUILD)/handoff_sdc/bad.log 2>&1; then \
+	    echo "the SDC without case analysis passed"; exit 1; \
+	fi
+	grep -h '^FAIL' $(BUILD)/handoff_sdc/bad.log

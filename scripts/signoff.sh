@@ -81,7 +81,7 @@ step slice_layout make final-slice views-slice-corners handoff-slice THREADS=$TH
 # overlay run on the A1 RTL and on the routed A1 slice. Its top follows the
 # base top in the layout lane.
 step a1_layout     make final-slice-a1 views-slice-a1 synth-slice-a1 check-a1-abstract handoff-slice-a1 \
-                        a1-bench a1-bench-netlist THREADS=$THREADS BUILD=$BUILD
+                        a1-bench a1-bench-netlist check-handoff-sdc check-handoff-sdc-bad THREADS=$THREADS BUILD=$BUILD
 
 # =============================================================================
 # Top, both revisions, beside the slice's sign-off run

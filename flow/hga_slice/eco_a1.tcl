@@ -425,6 +425,12 @@ if {$setup_after < 0 || $hold_after < 0} {
     error "the change misses timing: setup $setup_after ps, hold $hold_after ps"
 }
 
+# The hand-off constraints hold scan_en as the base slice's do, so the
+# functional ones are read again with scan_en under case analysis
+set ::sdc_scan_en_free 0
+foreach sdc $::env(SDC_FILE) {
+    read_sdc $sdc
+}
 report_setup final.func
 report_hold_paths final.func
 report_corner_slack final.func
