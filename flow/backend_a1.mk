@@ -128,23 +128,19 @@ own-checks-a1-bad:
 # =============================================================================
 
 # The base top's layout unchanged, with A1's slice in the GDS and its views
-# in the timing. The DEF gets a first line that names the revision: sign-off
-# refuses a frozen start that is the same file as the final layout, byte for
-# byte, and with that line it compares the two layouts in full.
-$(A1_TOP_DIR)/final.def: $(TOP_DIR)/final.def
-	@mkdir -p $(@D)
-	{ echo "# revision A1 of hga_top: the base top's layout, with revision A1's slice"; cat $<; } > $@
-
+# in the timing. The base top's DEF is used as it is, so its GDS differs from
+# the base's only in the slice's cells.
 $(A1_TOP_DIR)/final.v: $(TOP_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(A1_TOP_DIR)/gds.inputs: $(A1_TOP_DIR)/final.def $(A1_VIEWS)/hga_slice.lef $(A1_DIR)/final.gds \
+$(A1_TOP_DIR)/gds.inputs: $(TOP_DIR)/final.def $(A1_VIEWS)/hga_slice.lef $(A1_DIR)/final.gds \
         $(TOP_CELL_LEFS) $(TOP_CELL_GDS) flow/common/gds_merge.py FORCE
 	$(call stamp_inputs,)
 
 $(A1_TOP_DIR)/final.gds: $(A1_TOP_DIR)/gds.inputs
-	nice python3 flow/common/gds_merge.py --def $(A1_TOP_DIR)/final.def \
+	@mkdir -p $(@D)
+	nice python3 flow/common/gds_merge.py --def $(TOP_DIR)/final.def \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(abspath $(TOP_CELL_LEFS) $(A1_VIEWS)/hga_slice.lef)) \
 	    $(addprefix --gds ,$(abspath $(TOP_CELL_GDS) $(A1_DIR)/final.gds)) \
@@ -205,7 +201,7 @@ eco-slice-a1:     $(A1_DIR)/final.def
 final-slice-a1:   $(A1_DIR)/final.def $(A1_DIR)/final.gds $(A1_DIR)/final.v
 views-slice-a1:   $(A1_VIEW_FILES)
 equiv-slice-a1:   $(A1_EQ_DIR)/pass
-final-top-a1:     $(A1_TOP_DIR)/final.def $(A1_TOP_DIR)/final.v $(A1_TOP_DIR)/final.gds
+final-top-a1:     $(A1_TOP_DIR)/final.v $(A1_TOP_DIR)/final.gds
 handoff-slice-a1: $(A1_HANDOFF)/SHA256SUMS
 handoff-top-a1:   $(A1_TOP_HANDOFF)/SHA256SUMS
 image-slice-a1:   $(A1_DIR)/final.png $(A1_DIR)/eco.png

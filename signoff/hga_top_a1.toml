@@ -6,15 +6,13 @@ design  = "designs/hga_top_a1.json"
 
 [files]
 synth = "build/hga_top/synth.v"
-def   = "build/hga_top_a1/final.def"
+def   = "build/hga_top/final.def"
 gds   = "build/hga_top_a1/final.gds"
 
-# The base top's layout with revision A1's slice: the top's own cells and
-# wires do not change
-[frozen]
-start  = "build/hga_top/final.def"
-keep   = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "revision A1 changes the slice's metal alone; the top takes its views and GDS and keeps its own layout"
+# Revision A1 changes the slice's metal alone, so its top is the base top's
+# layout itself, named here as the base's DEF. There is no frozen table: the
+# layout is plainly the same file, and only the GDS, with A1's slice cells,
+# and the slice's views differ from the base top's.
 
 # The directed run of the overlay fix, beside the design's twelve runs
 [[extra_bench]]
