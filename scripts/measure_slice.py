@@ -25,7 +25,7 @@ def main():
     units = design.units
 
     # Cells by kind
-    cells = slvt = spares = 0
+    cells = slvt = spares = spare_slvt = 0
     cell_area = macro_area = spare_area = 0.0
     for name, component in design.components.items():
         master = masters[component.master]
@@ -35,6 +35,7 @@ def main():
         elif SPARE.fullmatch(name):
             spares += 1
             spare_area += area
+            spare_slvt += component.master.endswith("_SL")
         elif master.kind != "CORE SPACER":
             cell_area += area
             if master.kind == "CORE":
@@ -63,14 +64,17 @@ def main():
     print(f"with_spares_pct      {100 * with_spares:.1f}")
     print(f"slvt_cells           {slvt}")
     print(f"slvt_share_pct       {100 * slvt / cells:.1f}")
+    print(f"slvt_with_spares_pct {100 * (slvt + spare_slvt) / (cells + spares):.1f}")
 
     # Targets
     misses = []
     low, high = LEVELS["hga_slice"]["utilization"]
     if not low <= 100 * utilization <= high:
         misses.append(f"utilization {100 * utilization:.1f}% outside {low}..{high}%")
-    if 100 * slvt / cells > SLVT_SHARE_MAX_PCT:
-        misses.append(f"SLVT share {100 * slvt / cells:.1f}% over {SLVT_SHARE_MAX_PCT}%")
+    for label, share in (("spares aside", 100 * slvt / cells),
+                         ("with spares", 100 * (slvt + spare_slvt) / (cells + spares))):
+        if share > SLVT_SHARE_MAX_PCT:
+            misses.append(f"SLVT share {share:.1f}% ({label}) over {SLVT_SHARE_MAX_PCT}%")
     for miss in misses:
         print(f"MISS {miss}")
     print(f"MEASURE {'FAIL' if misses else 'PASS'} hga_slice")

@@ -6,7 +6,7 @@
 import argparse
 import sys
 
-from check_floorplan import LEVELS
+from check_floorplan import LEVELS, SPARE
 from layout_files import Design, read_lef
 
 SLVT_SHARE_MAX_PCT = 32.0
@@ -30,11 +30,16 @@ def main():
         sys.exit(f"{args.def_file}: {len(slices)} slices placed, 8 expected")
 
     # Cells of the top's own
-    cells = slvt = 0
+    cells = slvt = spares = spare_slvt = 0
     cell_area = 0.0
-    for component in design.components.values():
+    for name, component in design.components.items():
         master = masters[component.master]
-        if master.kind == "CORE":
+        if master.kind != "CORE":
+            continue
+        if SPARE.fullmatch(name):
+            spares += 1
+            spare_slvt += component.master.endswith("_SL")
+        else:
             cells += 1
             slvt += component.master.endswith("_SL")
             cell_area += master.width * master.height
@@ -61,7 +66,9 @@ def main():
     print(f"widest_channel_um    {max(vertical + horizontal):.3f}")
     print(f"cells                {cells}")
     print(f"cell_area_um2        {cell_area:.1f}")
+    print(f"spare_cells          {spares}")
     print(f"slvt_share_pct       {100 * slvt / max(cells, 1):.1f}")
+    print(f"slvt_with_spares_pct {100 * (slvt + spare_slvt) / max(cells + spares, 1):.1f}")
 
     # Targets
     misses = []
@@ -71,8 +78,10 @@ def main():
     widest = LEVELS["hga_top"]["max_channel_um"]
     if max(vertical + horizontal) > widest:
         misses.append(f"channel of {max(vertical + horizontal):.3f} um wider than {widest} um")
-    if 100 * slvt / max(cells, 1) > SLVT_SHARE_MAX_PCT:
-        misses.append(f"SLVT share {100 * slvt / max(cells, 1):.1f}% over {SLVT_SHARE_MAX_PCT}%")
+    for label, share in (("spares aside", 100 * slvt / max(cells, 1)),
+                         ("with spares", 100 * (slvt + spare_slvt) / max(cells + spares, 1))):
+        if share > SLVT_SHARE_MAX_PCT:
+            misses.append(f"SLVT share {share:.1f}% ({label}) over {SLVT_SHARE_MAX_PCT}%")
     for miss in misses:
         print(f"MISS {miss}")
     print(f"MEASURE {'FAIL' if misses else 'PASS'} hga_top")
