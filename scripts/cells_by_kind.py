@@ -31,7 +31,7 @@ KINDS = [
     ("tie cells",            r"\S+",                                                 r"TIE(HI|LO)\S*"),
     ("synthesis logic",      r"_\d+_",                                               STANDARD),
     ("scan flops",           REGISTER,                                               r"SDF\S*"),
-    ("clock gates",          r"\S+\.u_icg",                                          r"ICG\S*"),
+    ("clock gates",          r"(\S+\.u_icg|clockgate\$_\d+)",                        r"ICG\S*"),
     ("clock tree buffers",   r"(clkbuf_\S+|clk_(root|centre|branch_east|branch_west)\d+"
                              r"|clk_leaf_u_slice_\d+)",                              BUFFER),
     ("hold buffers",         r"hold\d+",                                             BUFFER),
