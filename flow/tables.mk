@@ -51,12 +51,26 @@ cells-by-kind: $(SLICE_DIR)/cells_by_kind.rpt $(TOP_DIR)/cells_by_kind.rpt
 # =============================================================================
 
 # The farthest placement row point and logic cell from a spare cluster, on
-# the placed DEF of each level
-.PHONY: spare-reach
+# the placed DEF of each level. Either level fails when a logic cell lies
+# beyond the reach of a one-cycle fix.
+SPARE_REACH_UM := 65
+SPARE_TOP_ARGS  = --def $(TOP_DIR)/placed.def --partition hga_slice \
+                  $(addprefix --lef ,$(LEF_FILES) $(SLICE_DIR)/views/hga_slice.lef)
+
+.PHONY: spare-reach spare-reach-bad
 spare-reach: $(SLICE_DIR)/placed.def $(TOP_DIR)/placed.def $(SLICE_DIR)/views/hga_slice.lef
-	python3 scripts/spare_reach.py --def $(SLICE_DIR)/placed.def $(addprefix --lef ,$(LEF_FILES))
-	python3 scripts/spare_reach.py --def $(TOP_DIR)/placed.def \
-	    $(addprefix --lef ,$(LEF_FILES) $(SLICE_DIR)/views/hga_slice.lef)
+	python3 scripts/spare_reach.py --def $(SLICE_DIR)/placed.def $(addprefix --lef ,$(LEF_FILES)) \
+	    --reach $(SPARE_REACH_UM)
+	python3 scripts/spare_reach.py $(SPARE_TOP_ARGS) --reach $(SPARE_REACH_UM)
+
+# Bad input: a reach of 1 um, which almost every top cell lies beyond. The
+# target passes only when the script fails on the reach.
+spare-reach-bad: $(TOP_DIR)/placed.def $(SLICE_DIR)/views/hga_slice.lef
+	@python3 scripts/spare_reach.py $(SPARE_TOP_ARGS) --reach 1 > $(TOP_DIR)/spare_reach_bad.log 2>&1; \
+	    status=$$?; cat $(TOP_DIR)/spare_reach_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "a reach of 1 um passed"; exit 1; fi; \
+	    grep -q "beyond the reach of 1.0 um" $(TOP_DIR)/spare_reach_bad.log || \
+	        { echo "the script failed for another reason than the reach"; exit 1; }
 
 # =============================================================================
 # Pin map of the top
