@@ -763,42 +763,112 @@ in y, whose rows are at most 40% full, or else to the emptiest such window,
 which takes it off the SRAMs and into the sparse regions of the placement. No window under a
 placement blockage is taken.
 
-The top's own logic lies thinly along about 2.5 mm of edge strips and
-channel, and unevenly: the south strip carries the repeaters of the southern
-row's streams, and the west and east strips hold most of their cells near
-the corners. The top therefore has sixteen clusters of nine cells, in two
-mixes that alternate and together hold the slice's mix, and the clusters go
-where the top's cells are. The first stands at the top's cell nearest the
-centroid of them all, and each next one at the cell that is farthest from
-every cluster so far, which keeps the largest distance from a cell to a
-cluster near its least for that number of clusters. Each point then goes to
-the nearest window, searched 8 µm in x and y, that is at most 40% full, as in
-the slice. The
-rows kept free in the south strip for the late change lie under a placement
-blockage and take no cluster. The top's two mixes are given in the following
+A fix at the top joins a register-to-register path that already carries logic,
+so the wires to a distant spare must leave most of the cycle to it. The case
+computed is one spare gate put into a path between two of the top's ``SDFHx1``
+registers, with a wire of length d from the launching register's ``QN`` pin to
+the spare and another of length d from the spare to the capturing register's
+``D`` pin. It is timed at the slow corner with the 5% late derate and the 28
+ps setup uncertainty, on wires of M4 and M5 (19.8 Ω and 0.181 fF per µm, the
+mean of the kit's values for the two layers). The delay of an x1 output grows
+by 3.4 to 5.1 ps per fF at the spare and by 7.4 to 7.8 ps per fF at the
+register, so a wire's capacitance costs far more than its resistance, and the
+flight time along 65 µm is only 9 ps. The following table gives each part for
+the spare that is slowest with long wires (``INVx1``, rising at the ``D``
+pin). The wire cost is the growth of the whole path over the path with no
+wire, including the slower edges at the spare and at the ``D`` pin.
+
+======= ========= ======== ======== ======== ======== ========== ==========
+d, µm   Clock to  Wire 1   Spare    Wire 2   Setup    Wire cost  Share of
+        output                                                   the period
+======= ========= ======== ======== ======== ======== ========== ==========
+0       72.0 ps   0.0 ps   12.6 ps  0.0 ps   41.0 ps  0 ps       0%
+27      113.2 ps  1.7 ps   57.1 ps  1.6 ps   60.5 ps  109 ps     11.5%
+65      149.6 ps  8.7 ps   116.0 ps 8.6 ps   70.1 ps  227 ps     24.2%
+93      171.9 ps  17.1 ps  156.9 ps 17.0 ps  80.0 ps  317 ps     33.7%
+======= ========= ======== ======== ======== ======== ========== ==========
+
+From 10 to 100 µm the wire cost stays within 9 ps of 15 ps + 3.3 ps/µm x d.
+The other spare kinds cost less (``BUFx2`` about a quarter less), and the
+placement estimate's mean signal values (32.3 Ω and 0.173 fF per µm) change
+the cost by 3% or less. The two wires may take a quarter of the period, 235
+ps. Timed with the extracted parasitics of run R11's routed top, the top's own
+453 register-to-register paths keep a median slack of 345 ps, and 95% of them
+keep 262 ps or more, which holds the quarter period and the spare's own delay
+of 12 to 27 ps. A third of the period would fit on only 58% of them. Paths
+that start in a slice or at an input port keep less (a median of 226 and 284
+ps), so a fix on one of them needs a cluster nearer than the reach. The wires
+reach a quarter of the period at d = 67 µm. Less 2 µm for the spread of a
+cluster's cells, the reach is 65 µm from a logic cell to the centre of a
+cluster, counted along x and y as a wire runs.
+
+The top's own logic lies along about 2.5 mm of edge strips and channel, and
+unevenly. The north strip holds half of it, the south strip carries the
+repeaters of the southern row's streams, and the west and east strips hold
+most of their cells near the corners. The sixteen clusters of nine of release
+1.1 left 2,163 of the 11,307 logic cells of run R11's placed top beyond the
+reach, mostly in the north strip. The top therefore takes clusters of five, as
+many as bring every logic cell within the reach. They are chosen
+farthest-point over the top's cells, the first at the cell nearest their
+centroid and each next one at the cell farthest from every cluster so far,
+until no cell is more than 60 µm from a cluster point. The other 5 µm cover
+the move to the nearest window, searched 8 µm in x and y and at most 40% full
+as in the slice, and the spread of the cluster. The rows kept free in the
+south strip for the late change lie under a placement blockage and take no
+cluster. A cluster that lands in the west or east strip joins the group of the
+edge registers held there, because the legalizer keeps every other cell out of
+those regions (in run R11 it moved the two clusters placed there about 40 µm
+along the strip). More than 40 clusters stop the place stage. The following
+table gives the logic cells beyond the reach in each part of the top, for the
+clusters of run R11 and for the new choice computed on the same placement.
+
+============= ============ ================= =================
+Part          Logic cells  Beyond 65 µm, R11 Beyond 65 µm,
+                           (16 clusters)     computed (30)
+============= ============ ================= =================
+north strip   5,653        1,974             0
+south strip   2,743        0                 0
+west strip    387          2                 0
+east strip    669          1                 0
+channels      1,855        186               0
+============= ============ ================= =================
+
+The four mixes of the top's clusters take turns, so that any four consecutive
+clusters hold exactly the logic cells of one slice cluster. Three clusters in
+four hold an inverter, a NAND2 and a NOR2, so most fixes find their cells at
+the nearest cluster. A fix that needs the AO22, the buffer, the flop or a
+constant 1 may have to reach beyond 65 µm to a cluster of the fourth mix, and
+then needs a path with the slack for it. The mixes are given in the following
 table.
 
 =========== ========================================================= ======
 Mix         Cells                                                     Count
 =========== ========================================================= ======
-even        2 ``INVx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI21x1``,     9
-            ``XOR2x1``, ``TIELOx1``
-odd         ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``OAI21x1``,           9
-            ``AO22x1``, ``BUFx2``, ``DFFHQNx1``, ``TIEHIx1``,
+1           ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,           5
+            ``TIELOx1``
+2           ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``OAI21x1``,           5
+            ``TIELOx1``
+3           ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``XOR2x1``,            5
+            ``TIELOx1``
+4           ``AO22x1``, ``BUFx2``, ``DFFHQNx1``, ``TIEHIx1``,          5
             ``TIELOx1``
 =========== ========================================================= ======
 
-The counts and the reach as laid out are given in the following table.
-The reach is the largest distance from a point of any placement row, and
-from any logic cell, to the nearest cluster's centre, as ``make spare-reach``
-measures it on each level's placed DEF.
+The counts and the reach as laid out are given in the following table. The
+distances run along x and y from a point of any placement row, and from any
+logic cell, to the nearest cluster's centre, as ``make spare-reach`` measures
+them on each level's placed DEF. That target fails when a logic cell of either
+level lies beyond 65 µm. The slice's figures are measured on run R11's placed
+slice. The top's are computed on run R11's placed top with its spares taken
+out and placed again by the new choice, and are not yet measured on a new
+layout.
 
 =============== ========== ============ ============= ============ ============
 Level           Clusters   Spare cells  Share of      Farthest     Farthest
                                         placed cells  row point    logic cell
 =============== ========== ============ ============= ============ ============
-slice           25 of 18   450          1.0%          27.2 µm      27.2 µm
-top             16 of 9    144          1.0%          94.0 µm      92.6 µm
+slice           25 of 18   450          1.0%          31.4 µm      31.4 µm
+top, computed   30 of 5    150          1.1%          64.8 µm      56.8 µm
 =============== ========== ============ ============= ============ ============
 
 The outlines were set at RTL freeze from the utilization without spares

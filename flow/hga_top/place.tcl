@@ -52,13 +52,13 @@ detailed_placement
 # =============================================================================
 
 # The top's own logic lies along the edge strips and the horizontal channel,
-# unevenly: the south strip carries the repeaters of the southern row's
-# streams, and the east and west strips hold most of their cells near the
-# corners. The clusters go where that logic is, by a farthest-point choice
-# over the top's own cells: the first at the cell nearest their centroid,
-# each next one at the cell farthest from every cluster so far. That keeps
-# the largest distance from any of the top's cells to a cluster near its
-# least for the number of clusters.
+# unevenly: the north strip holds half of it, the south strip carries the
+# repeaters of the southern row's streams, and the east and west strips hold
+# most of their cells near the corners. The clusters go where that logic is,
+# by a farthest-point choice over the top's own cells: the first at the cell
+# nearest their centroid, each next one at the cell farthest from every
+# cluster so far, until none is farther than the set distance. Distances
+# run along x and y, as a fix's wires do.
 set logic_points {}
 set sum_x 0
 set sum_y 0
@@ -78,15 +78,20 @@ set centre_y [expr {$sum_y / [llength $logic_points]}]
 set first {}
 set first_distance {}
 foreach point $logic_points {
-    set distance [expr {hypot([lindex $point 0] - $centre_x, [lindex $point 1] - $centre_y)}]
+    set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
     if {$first eq {} || $distance < $first_distance} {
         set first $point
         set first_distance $distance
     }
 }
+
+set dbu [$block getDefUnits]
+set point_distance [expr {$spare_point_distance * $dbu}]
 set chosen [list $first]
-set nearest [lmap point $logic_points {expr {hypot([lindex $point 0] - [lindex $first 0], [lindex $point 1] - [lindex $first 1])}}]
-while {[llength $chosen] < $spare_clusters} {
+set nearest [lmap point $logic_points {
+    expr {abs([lindex $point 0] - [lindex $first 0]) + abs([lindex $point 1] - [lindex $first 1])}
+}]
+while 1 {
     set far_index 0
     set far_distance -1
     set index 0
@@ -97,17 +102,43 @@ while {[llength $chosen] < $spare_clusters} {
         }
         incr index
     }
+    if {$far_distance <= $point_distance} {
+        break
+    }
+    if {[llength $chosen] >= $spare_cluster_limit} {
+        error "[llength $chosen] spare clusters leave a top cell\
+            [format %.1f [expr {$far_distance / double($dbu)}]] um from the nearest, over $spare_point_distance um"
+    }
     set next [lindex $logic_points $far_index]
     lappend chosen $next
     set nearest [lmap point $logic_points distance $nearest {
-        expr {min($distance, hypot([lindex $point 0] - [lindex $next 0], [lindex $point 1] - [lindex $next 1]))}
+        expr {min($distance, abs([lindex $point 0] - [lindex $next 0]) + abs([lindex $point 1] - [lindex $next 1]))}
     }]
 }
-set dbu [$block getDefUnits]
+puts "spare clusters: [llength $chosen], every top cell within\
+    [format %.1f [expr {$far_distance / double($dbu)}]] um of a point"
 set spare_points [lmap point $chosen {list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]}]
 
 source $common_dir/spares.tcl
 place_spare_clusters $block $spare_points $spare_radius $spare_fill_limit $reports_dir/spares.rpt
+
+# The west and east strips are regions of the edge registers' groups, and
+# the legalizer keeps every other cell out of a region. A cluster placed in
+# one joins its group, or the legalizer pushes it 40 um or more along the
+# strip to the nearest free rows.
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                [lindex [$region getGroups] 0] addInst $inst
+            }
+        }
+    }
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -30,16 +30,21 @@ set place_density 0.55
 # Spare cells
 # =============================================================================
 
-# Sixteen clusters of 9 cells, 144 in all and about 1% of the top's own
-# placed cells. The top's logic is spread thinly along about 2.5 mm of strips
-# and channel, so it gets twice the slice's clusters at half the size. The
-# two mixes alternate, and together hold the slice's mix. A cluster goes to
-# the nearest rows within 8 um of its point that are at most 40% full, or
-# else to the emptiest.
-set spare_clusters   16
+# Clusters of five cells in four mixes that take turns, so that any four
+# consecutive clusters hold the slice's mix of logic cells. Clusters are added
+# until every top logic cell lies within 60 um of a cluster point, counted
+# along x and y as a wire runs. That leaves 5 um of the 65 um reach for the
+# move to a free window and the spread of the cluster. The limit of 40
+# clusters (200 cells, 1.4% of the top) stops a placement that would need
+# more. A cluster goes to the nearest rows within 8 um of its point that are
+# at most 40% full, or else to the emptiest.
+set spare_point_distance 60.0
+set spare_cluster_limit  40
 set spare_mixes {
-    {INVx1 2 NAND2x1 2 NOR2x1 2 AOI21x1 1 XOR2x1 1}
-    {INVx1 1 NAND2x1 1 NOR2x1 1 OAI21x1 1 AO22x1 1 BUFx2 1 DFFHQNx1 1 TIEHIx1 1}
+    {INVx1 1 NAND2x1 1 NOR2x1 1 AOI21x1 1}
+    {INVx1 1 NAND2x1 1 NOR2x1 1 OAI21x1 1}
+    {INVx1 1 NAND2x1 1 NOR2x1 1 XOR2x1 1}
+    {AO22x1 1 BUFx2 1 DFFHQNx1 1 TIEHIx1 1}
 }
 set spare_radius     8.0
 set spare_fill_limit 0.40
