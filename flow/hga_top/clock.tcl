@@ -222,7 +222,12 @@ estimate_parasitics -placement
 report_clock_insertion clock.before_repair
 
 # Hold is repaired with a margin, because the views' clock-to-output and
-# the extracted wires can still move by a few picoseconds
+# the extracted wires can still move by a few picoseconds. Sign-off read the
+# top's worst hold 1.4 ps below the flow's final report in release 1.1, but
+# a margin of 8 ps here and after global routing gave 1,210 hold buffers
+# against 1,122 at 15 ps, since the repair then moved to the routed stage,
+# where the buffers have less room. They sit on scan paths and draw no
+# power in func mode, so 15 ps stays.
 set hold_margin 15
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
