@@ -1195,6 +1195,9 @@ SRAM bank (histogram, error map, waveform).
 12. Power
 =========
 
+12.1 Supply grid and IR drop
+----------------------------
+
 The slice grid has M1 rails and M5 and M6 straps, and its supply pins are its
 M6 straps. Macro grids on M5 reach the SRAMs' M4 supply pins. The top adds M7
 straps, joined to the slices' M6 pins, and its supply pins are the M7 straps.
@@ -1216,6 +1219,92 @@ without its power data, so that each SRAM counts exactly 1.5 mW
 (*Sorocaba-HGA design review*, R10). Power figures that rest on that copy are
 estimates, and the slice's power and IR-drop figures will be measured by its
 sign-off run.
+
+12.2 Where the power goes
+-------------------------
+
+Power is measured by sign-off on the testbench's workload run, in mode
+``func`` at the TT corner, over the whole run (21,905 ns), with each SRAM at
+1.5 mW. The workload sets up the registers and sends three flat-field frames
+of 2,048 pixels, each followed by its readout, so a valid pixel comes in
+26.4% of the cycles and the data hardly toggle. The power of release 1.1 by
+group is given in the following table (run R11, *Power of release 1.1 by
+group and unit*).
+
+=================== ============ ============ ======================================
+Group               Slice, mW    Top's own,   Note
+                                 mW
+=================== ============ ============ ======================================
+flops               11.51        1.75         clock-pin energy of 9,343 and 1,466
+                                              flops, 0.6 fJ a clock edge each
+clock tree          4.45         1.63         buffers and the wires to the flops
+clock gates         0.04         \-           the root and the three bank gates
+combinational       0.09         0.08         data hardly toggle
+SRAMs               12.00        \-           8 at 1.5 mW, fixed by the
+                                              specification
+total               28.09        3.46         block 228.2 mW, slices at 28.09
+=================== ============ ============ ======================================
+
+Leakage is 0.064 mW a slice and 0.071 mW at the top, so nearly all the logic's
+power is the clock reaching flops whose data do not change. With the SRAMs
+fixed, the slice goal of 23.9 mW leaves its logic 11.9 mW of 16.1 mW, a cut of
+26%, and that must come from the clock pins and the tree. Of the slice's
+flops, 4,092 (43.8%) load through an enable and hold on most cycles: the
+configuration's shadow and working copies, the linearizer and gain tables, the
+statistics preparation's held terms, the frame statistics and the readout.
+
+12.3 Measures
+-------------
+
+The measures considered are listed in the following table in the order in
+which they were taken up, with the saving expected from the breakdown, their
+cost and their outcome.
+
+=== ================================ =========== ================================== ==========================
+No. Measure                          Expected    Timing and area cost               Outcome
+                                     saving
+=== ================================ =========== ================================== ==========================
+1   clock gates that synthesis       4 to 5 mW   each enable is timed at SS into a  taken: 28.09 to 23.17 mW
+    infers on the slice's enabled    a slice     gate that takes its clock one      (run P1), 6,300 fewer
+    registers, 8 to 32 bits a gate               buffer stage early; the enable     cells
+                                                 multiplexers go
+2   enables on the statistics        1 to 1.5 mW RTL change, new control logic      not taken, goal met by 1
+    preparation and the update       a slice     whose mutants the testbench does
+    engines, from their own valid                not see while valid is low
+3   clock gates on the top's         up to 1 mW  moves the port registers' clock    not taken, goal met by 1
+    broadcast, metadata and I/O      in all      arrival, where the skew is 40.9
+    registers                                    of 47.1 ps
+4   threshold-voltage swaps to RVT   under       slack                              not tried: leakage is 0.4%
+                                     0.07 mW                                        of the slice's power
+=== ================================ =========== ================================== ==========================
+
+Synthesis turns a register's enable multiplexer into an ``ICGx1`` clock gate
+where at least 8 bits share the enable, and puts at most 32 bits behind one
+gate. A gate's clock pin loads the tree like four or five flops, so smaller
+sets would save little, and larger ones would need a tree of their own behind
+the gate. An enable that arrives late is left as a multiplexer: the readout's
+FIFO and output registers, 649 bits, load on ``ro_ready``, which reaches the
+slice 600 ps into the cycle. The gate's test enable is moved to ``scan_en``
+after the floorplan, together with the scan flops, so scan shift clocks every
+flop. The RTL, its mutants and the testbench are unchanged, and the
+equivalence step reads the gates as the enables that they replace. The root
+gate and the three SRAM bank gates stay as the RTL instantiates them, and the
+inferred gates hang below them.
+
+The goal is met on the workload, in which a pixel is valid in 26.4% of the
+cycles. A 12G-SDI stream carries about 594 Mpixel/s in its active lines, a
+valid share of 55.9% at 1.0625 GHz. Scaled to that share by the method of
+*Power of release 1.1 by group and unit*, section 5, the gated slice would
+draw about 23.8 mW, so the idle cycles of the workload lend the goal little.
+
+12.4 Threshold voltage
+----------------------
+
+The SLVT share of a level is its SLVT standard cells over its placed standard
+cells, with fill, tap and tie cells and macros left out. Spare cells are
+counted apart: the share is given with and without them, and each must stay
+within the specification's 32%. The slice and the top are counted by the same
+rule.
 
 13. Late change
 ===============
