@@ -278,3 +278,75 @@ distance, the utilization of the spares (0.2 points) and the room for a
 cluster in a window that is 40% full. Finding A1-7 assumed one tie cell a
 cluster. The slice has two, and a top cluster of nine has one for its 15
 inputs.
+
+5. Review of release 1.2
+========================
+
+The power recovery of release 1.2 (sections 12.2 to 12.4) was reviewed in the
+same way, from the requirements, the measurement conditions and the design as
+released in 1.1. The cases are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - P1
+     - With the power corner, mode and window left to each configuration, a
+       configuration that names the SS corner cuts a flop's clock-pin energy
+       from 0.51 to 0.40 fJ, about 3 mW a slice with no design change, and a
+       window over the readout alone does more.
+     - high
+     - The specification's limits fix the workload run, mode ``func`` and
+       the TT corner, and no configuration sets a window, so power is taken
+       over the whole run.
+     - Sign-off's lock check on every run, and ``workload_ns`` given beside
+       each power figure in ``runs/power_1_1.rst`` and the release record.
+   * - P2
+     - With the SRAMs fixed at 12 mW, the slice's logic must fall by 26%.
+       Threshold swaps save almost nothing and the registers that hold all
+       run are about 1,900 flops, so the rest must come from idle cycles,
+       which fill three quarters of the workload against about half of a
+       12G-SDI stream.
+     - medium
+     - Idle gating counts, because the product saves it too, and an estimate
+       at the 12G-SDI valid share (55.9%) stands beside each measured
+       figure. The goal is unchanged. Section 12.3 shows that the gates
+       taken act on registers that hold, not only on idle cycles.
+     - The activity table by unit and the estimate at 55.9% in
+       ``runs/power_1_1.rst`` and the release record (``make
+       power-breakdown activity-by-unit``).
+   * - P3
+     - SIGNOFF OPEN exits 0, and ``make signoff`` counted a step as passed
+       by its exit status, so with the pending list open to any row a
+       release run could end with no failure and timing open.
+     - high
+     - A whole sign-off run passes only on its SIGNOFF PASS line. OPEN is
+       counted apart with its open rows and fails the summary.
+     - The step seen to fail once on a run left OPEN by a pending row
+       (``runs/power_gating.rst``).
+   * - P4
+     - Revision A1's stage names the false-color S18 registers as plain D
+       flops and walks only buffers and inverters back from the select, so
+       an enabled register or a mux enable would stop it.
+     - high
+     - The gating is inferred by synthesis on enabled registers, and the
+       S18 registers and the gamut flags have no enable, so they stay plain
+       flops. A1 was run on the first gated slice before the relayout, and
+       its queries found the same flags.
+     - The A1 stage, its frozen check and its equivalence on the gated base
+       slice, in the release run.
+   * - P5
+     - An RTL enable stuck at 1 changes the false-color or readout data
+       only while valid is low, which the locked testbench does not compare,
+       so its mutants would survive.
+     - medium
+     - No RTL enable is added: every gate of release 1.2 is inferred by
+       synthesis from enables that the RTL already has, so the RTL, its
+       mutant draw and the proofs of the survivors are those of release 1.1.
+     - The mutant runs of both levels in the release run, with the same
+       survivors as release 1.1.
