@@ -227,7 +227,7 @@ ir-sum-bad:
 # The layout checks read the routed netlists alone. ir-sum reads both
 # levels' sign-off reports, so it runs after those runs.
 OWN_LAYOUT_CHECKS := flat-timing clock-insertion scan-shift-slice scan-shift-top xprop \
-                     measure-slice measure-top
+                     measure-slice measure-top spare-reach
 OWN_CHECKS        := $(OWN_LAYOUT_CHECKS) ir-sum
 
 # Each bad case passes here when its check fails on it

@@ -68,9 +68,9 @@ def main():
 
     # Targets
     misses = []
-    low, high = LEVELS["hga_slice"]["utilization"]
-    if not low <= 100 * utilization <= high:
-        misses.append(f"utilization {100 * utilization:.1f}% outside {low}..{high}%")
+    high = LEVELS["hga_slice"]["utilization"]
+    if 100 * utilization > high:
+        misses.append(f"utilization {100 * utilization:.1f}% over {high}%")
     for label, share in (("spares aside", 100 * slvt / cells),
                          ("with spares", 100 * (slvt + spare_slvt) / (cells + spares))):
         if share > SLVT_SHARE_MAX_PCT:

@@ -5,6 +5,37 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The verdict of one whole sign-off run's log: PASS, OPEN or FAIL on the
+# first line, then the open rows. Only PASS exits 0.
+verdict_of() {
+    local log=$1
+    local verdict
+    verdict=$(grep -h '^SIGNOFF ' "$log" | tail -n 1)
+    case "$verdict" in
+        "SIGNOFF PASS "*)
+            echo PASS
+            return 0
+            ;;
+        "SIGNOFF OPEN "*)
+            echo OPEN
+            echo "$verdict"
+            grep -h '\[open: ' "$log" | head -n 40 | sed 's/^ */  /'
+            return 1
+            ;;
+        *)
+            echo FAIL
+            echo "${verdict:-no verdict line}"
+            return 1
+            ;;
+    esac
+}
+
+# scripts/signoff.sh --verdict LOG judges one log and does nothing else
+if [ "${1:-}" = "--verdict" ]; then
+    verdict_of "$2"
+    exit $?
+fi
+
 BUILD=${BUILD:-build}
 THREADS=${THREADS:-8}
 SIGNOFF_THREADS=${SIGNOFF_THREADS:-12}
@@ -37,18 +68,14 @@ signoff_step() {
     local name=$1
     local config=$2
     step "$name" signoff run "$config" -j "$SIGNOFF_THREADS" --record
-    local verdict
-    verdict=$(grep -h '^SIGNOFF ' "$LOGS/$name.log" | tail -n 1)
-    case "$verdict" in
-        "SIGNOFF PASS "*)
+    local judged
+    judged=$(verdict_of "$LOGS/$name.log")
+    case "$(head -n 1 <<< "$judged")" in
+        PASS)
             ;;
-        "SIGNOFF OPEN "*)
+        OPEN)
             sed -i 's/^PASS /OPEN /' "$LOGS/$name.result"
-            {
-                cat "$LOGS/$name.result"
-                echo "      $verdict"
-                grep -h '^ *open \|\[open: ' "$LOGS/$name.log" | head -n 40 | sed 's/^ */      /'
-            } > "$LOGS/$name.summary"
+            { cat "$LOGS/$name.result"; tail -n +2 <<< "$judged" | sed 's/^/      /'; } > "$LOGS/$name.summary"
             cat "$LOGS/$name.summary"
             ;;
         *)
@@ -125,12 +152,18 @@ step ir_sum_eco    make ir-sum BUILD=$BUILD TOP_SIGNOFF_REPORT=$BUILD/signoff/hg
 step ir_sum_a1     make ir-sum BUILD=$BUILD SLICE_SIGNOFF_REPORT=$BUILD/signoff/hga_slice_a1/report.json \
                         TOP_SIGNOFF_REPORT=$BUILD/signoff/hga_top_a1/report.json
 
+# Power by group, kind and unit and activity by unit of the base's runs, the
+# 12G-SDI estimate, and the spare reach's and these scripts' bad inputs,
+# which pass only when the script fails
+step power_tables  make power-breakdown activity-by-unit power-breakdown-bad activity-by-unit-bad \
+                        spare-reach-bad BUILD=$BUILD
+
 # =============================================================================
 # Summary
 # =============================================================================
 
 order=(slice_layout a1_layout slice_signoff slice_a1_signoff top_layout eco_layout a1_top_layout a1_equiv own_base own_eco own_a1
-       own_bad own_a1_bad top_signoff eco_signoff top_a1_signoff ir_sum_base ir_sum_eco ir_sum_a1)
+       own_bad own_a1_bad top_signoff eco_signoff top_a1_signoff ir_sum_base ir_sum_eco ir_sum_a1 power_tables)
 echo
 passed=0
 open=0
