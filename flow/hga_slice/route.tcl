@@ -26,10 +26,12 @@ report_setup routed.global
 report_hold_paths routed.global
 
 # Repair on the global routes, then legalize and update the touched routes.
-# Hold keeps the margin of the clock stage.
-set hold_margin 10
+# Hold keeps the margin of the clock stage. Setup keeps 20 ps in hand, since
+# detailed routing took up to 11 ps from the linearizer's product paths.
+set hold_margin  10
+set setup_margin 20
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
