@@ -98,7 +98,35 @@ set edge_high_y [expr {$die_height - $strip_north}]
 
 place_pin_groups {pix_*} left  $edge_low_y $edge_high_y
 place_pin_groups {fc_*}  right $edge_low_y $edge_high_y
-place_pin_groups {scan_*} bottom [expr {$die_width / 2 - 40}] [expr {$die_width / 2 + 40}]
+
+# South edge: each slice's four chains under its own column, so that a chain
+# of the far row crosses the die once and not also half its width, and the
+# top's own chains and scan_en just west of the M7 band that the readout
+# stream takes in revision B. The middle columns keep clear of the band.
+set band_low  [expr {$die_width / 2 - 18}]
+set band_high [expr {$die_width / 2 + 18}]
+for {set column 0} {$column < 4} {incr column} {
+    set left  [expr {$strip_west + $column * ($slice_width + $channel_x)}]
+    set right [expr {$left + $slice_width}]
+    if {$column == 1} {
+        set right [expr {$band_low - 34}]
+    } elseif {$column == 2} {
+        set left [expr {$band_high + 4}]
+    }
+    set names {}
+    foreach index [list $column [expr {$column + 4}]] {
+        for {set chain [expr {4 * $index}]} {$chain < 4 * ($index + 1)} {incr chain} {
+            lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+        }
+    }
+    set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $left $right] -pin_names $names
+}
+set own_scan_pins [list scan_en]
+for {set chain 32} {$chain < 36} {incr chain} {
+    lappend own_scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$band_low - 30}] [expr {$band_low - 4}]] \
+    -pin_names $own_scan_pins
 
 # North edge: the register port above the west column, the record stream in
 # the middle, and each column's metadata above that column.
