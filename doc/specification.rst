@@ -676,6 +676,17 @@ the north strip the register port, the broadcast root, the arbiter and the
 metadata registers. Row 1's record streams reach the arbiter on M7 over row 0.
 The top routes up to M7.
 
+The scan ports are on the south edge. Each slice's four chains have their
+``scan_in`` and ``scan_out`` pins under the slice's own column, so the chain
+of a northern slice crosses the die once, up the channel beside its column.
+The top's own chains and ``scan_en`` stand just west of the M7 band over the
+central channel, and the middle columns keep their pins clear of the band,
+which revision B's readout pins take. In release 1.1 every scan pin stood
+within 40 µm of the middle of the edge, and in release 1.2's first layout the
+functional-mode path from ``scan_in[13]`` to slice 3 ran 27 repeaters and
+missed by 4.5 ps in flat timing (*Release 1.2: clock gates in the slice*,
+section 5).
+
 The planned sizes, for a slice of about 104 µm taken as 105 µm, are derived in
 the following table. The top comes to about 2:1. The outlines are fixed at RTL
 freeze from the first placed netlist, so these are planned sizes.
@@ -872,9 +883,11 @@ top, computed   30 of 5    150          1.1%          64.8 µm      56.8 µm
 =============== ========== ============ ============= ============ ============
 
 The outlines were set at RTL freeze from the utilization without spares
-(section 7.3), and that figure is still the one held to 51 to 55%. The
-floorplan check and the slice measurement report it with and without the
-spares.
+(section 7.3). The floorplan check and the slice measurement report the
+utilization with and without the spares, and hold the figure without them to
+the 55% ceiling. The clock gates of release 1.2 took the enable multiplexers
+out of the slice, which left 50.4% at the locked outline (section 12.3), so the
+lower bound of 51% that stood until then is no longer held.
 
 8. Clock distribution
 =====================
@@ -1329,7 +1342,7 @@ The readout registers stay in the north strip. Each of the 134 readout nets
 runs down the M7 band over the central channel, cut into two hops of about
 150 µm by a repeater beside its register and one in the horizontal channel,
 and ends on a port buffer in the south rows kept for it. The pins sit on the
-south edge under the band, on either side of the scan pins. The base's port
+south edge under the band, east of the top's own scan pins (section 7.2). The base's port
 and hold buffers of ``ro_ready`` are taken out, since its new route is long
 enough for hold. Revision B's constraints are the base's with the two budgets
 changed, and its output path to the south edge has 941.2 - 470 - 28 = 443 ps
