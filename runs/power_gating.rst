@@ -120,7 +120,38 @@ where the buffers have less room, and the count rose. The hold buffers sit
 on scan paths and draw no power in ``func`` mode (0.0006 mW in all in R11), so
 the margin stays at 15 ps.
 
-5. Sign-off's verdicts
+5. Scan ports of the top
+========================
+
+The first release run of 1.2, on commit ``81f0ecf``, laid out every level
+and ran the slice's whole sign-off run to SIGNOFF PASS (setup +40.5 ps, hold
++10.0 ps, 23.161 mW), but the project's flat timing failed in mode ``func``
+at SS, and the run was stopped:
+
+.. code-block:: text
+
+   flat setup func  ss worst slack     -4.5 ps (extracted parasitics, propagated clocks)
+   Startpoint: scan_in[13] (input port clocked by core_clk)
+   Endpoint: u_slice_3/u_pixel_path.u_false_color.s18_data[4]$_DFF_P_
+
+The path is the functional-mode budget of the scan input (200 ps from the
+mean arrival at the port registers) into the first flop of one of slice 3's
+chains. Every scan pin stood within 40 µm of the middle of the south edge, so
+the net from ``scan_in[13]`` to slice 3, in the north-east corner, ran about
+500 µm through 27 repeaters. The top's tree in that layout was also slower
+than in the development layouts (own registers' mean arrival 456.5 ps at SS,
+against 397.0 ps), from a different placement around the new spare cells and
+the slice's new views, and the start of the budget moved with it. The flow's
+own report of the top had the same path at +0.9 ps.
+
+The top's floorplan now places each slice's scan pins under its own column,
+and the top's own chains just west of the M7 band (specification, section
+7.2). On the same slice the top's flow then reached +67.1 ps, flat setup in
+``func`` +23.3 ps (the slice's own linearizer path), flat hold +10.2 ps, and
+revision B's readout outputs +56.7 ps in the flow, with 703 cells changed.
+The release run was started again on the commit with that floorplan.
+
+6. Sign-off's verdicts
 ======================
 
 ``make signoff`` counted a whole sign-off run as passed by its exit status,
