@@ -272,3 +272,63 @@ stage does not produce.
      - \-
      - \-
      - excerpts/own_checks_1_1.txt
+   * - P1, power check alone on the first gated slice (``4a61d5f``)
+     - slice
+     - routed, power only, 23.17 mW
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - power_gating.rst
+   * - D1, whole sign-off run on the same slice
+     - slice
+     - whole sign-off; record differs from 1.1 alone
+     - +20.8
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 7,097
+     - power_gating.rst
+   * - D1, own checks on the same slice and its top
+     - both, flat
+     - routed netlists with parasitics
+     - +3.2
+     - \-
+     - +10.8 (FF)
+     - \-
+     - \-
+     - \-
+     - power_gating.rst
+   * - D1, whole sign-off run of the top on the D1 slice
+     - top
+     - whole sign-off; levels and record fail, as the slice's run did
+     - +48.2
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 1,606
+     - power_gating.rst
+   * - top hold margin 8 ps and 15 / 8 ps (flow only)
+     - top
+     - routed
+     - +108.9 / +61.4
+     - 0
+     - +11.4 / +15.3
+     - 0
+     - 0
+     - \-
+     - power_gating.rst
+   * - ``make signoff`` at ``81f0ecf``, stopped
+     - slice, top
+     - slice SIGNOFF PASS; flat setup -4.5 ps
+     - +40.5 / -4.5 flat
+     - \-
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 7,095
+     - power_gating.rst

@@ -51,9 +51,8 @@ lane_bench() {
 }
 
 # Slice through global placement, its equivalence with the RTL, the
-# floorplan check with its bad input, the early sign-off of both levels,
-# then the testbench and coverage at the slice's level. The layout steps
-# end well before the mutants, so the slice's bench waits for them here.
+# floorplan check with its bad input, and the early sign-off of both levels.
+# The floorplan check lays out the slice to its views and places the top.
 lane_layout() {
     step place_slice  make place-slice THREADS=6 BUILD=$BUILD
     step equiv_slice  make equiv-slice THREADS=6 BUILD=$BUILD EQ_NETLIST=$BUILD/hga_slice/placed.v
@@ -61,12 +60,12 @@ lane_layout() {
     step_fails floorplan_bad  make check-floorplan-bad THREADS=6 BUILD=$BUILD
     step early_slice  make early-slice THREADS=6 BUILD=$BUILD
     step early_top    make early-top THREADS=6 BUILD=$BUILD
-    step bench_slice  make bench-slice THREADS=6 BUILD=$BUILD
 }
 
 # Reference model and unit benches, then revision A1's sources: its model,
 # its testbench's twelve runs under sign-off, its overlay run, and that run
-# on the frozen RTL, which must fail
+# on the frozen RTL, which must fail; last the testbench and coverage at the
+# slice's level, which this lane has time for
 lane_model() {
     step model        make model
     step units        make units
@@ -74,6 +73,7 @@ lane_model() {
     step bench_a1     make bench-a1 THREADS=2 BUILD=$BUILD
     step overlay_a1   make a1-bench BUILD=$BUILD
     step_fails overlay_a1_base  make a1-bench-base BUILD=$BUILD
+    step bench_slice  make bench-slice THREADS=4 BUILD=$BUILD
 }
 
 # The sign-off runs and the layout both need the run-time SRAM view first
