@@ -1302,7 +1302,13 @@ after the floorplan, together with the scan flops, so scan shift clocks every
 flop. The RTL, its mutants and the testbench are unchanged, and the
 equivalence step reads the gates as the enables that they replace. The root
 gate and the three SRAM bank gates stay as the RTL instantiates them, and the
-inferred gates hang below them.
+inferred gates hang below them. The placer puts each gate among its flops
+and the tree builder takes it into the tree: in the slice of run R12 the 153
+gates stand a median of 2.5 µm and at most 8.0 µm (in x plus y) from the
+centroid of their flops, and 20 of them drive up to three leaf buffers of
+their own. Repair sizes them up to ``ICGx8DC``. Each enable is timed at SS
+against the gate's own clock, which sign-off judges as a clock-gating check
+in its slack check.
 
 The goal is met on the workload, in which a pixel is valid in 26.4% of the
 cycles. A 12G-SDI stream carries about 594 Mpixel/s in its active lines, a
