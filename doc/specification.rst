@@ -1184,6 +1184,53 @@ spare cells                     \-         \- / 3,744     3,744
 SRAM macros                     64         64             64
 =============================== ========== ============== ============== =========
 
+10.5 Release 1.2
+----------------
+
+Release 1.2 gates the slice's enabled registers by synthesis (section 12.3)
+and lays both levels out again. Run C4 is ``make cells-by-kind`` on the
+routed DEFs of run R12, ``make signoff`` on a clean checkout of the release
+1.2 commit (``6394827``). The counts by kind are compared with release 1.1's
+(C3) in the following table.
+
+==================== ============ ============ ============ ============ ============ ============
+Kind                 Slice, 1.1   Slice, 1.2   Top, 1.1     Top, 1.2     Rev. B, 1.1  Rev. B, 1.2
+==================== ============ ============ ============ ============ ============ ============
+tie cells            30           30           24           24           24           24
+synthesis logic      33,410       26,423       3,284        3,248        3,284        3,248
+scan flops           9,318        9,318        1,458        1,458        1,458        1,458
+clock gates          4            157          0            0            0            0
+clock tree buffers   365          349          211          170          211          170
+hold buffers         1,298        1,829        1,478        1,514        1,477        1,408
+port buffers         317          317          294          303          293          302
+repair buffers       2,523        2,252        7,444        7,221        7,454        7,264
+late-change          0            0            0            0            399          284
+repeaters
+**Placed cells**     **47,265**   **40,675**   **14,193**   **13,938**   **14,600**   **14,158**
+spare cells          450          450          144          135          144          135
+==================== ============ ============ ============ ============ ============ ============
+
+The slice lost 6,987 cells of synthesis logic, most of them the
+multiplexers that held the enabled registers, and gained 153 clock gates.
+Its hold buffers rose by 531, and no cause was isolated. The top keeps its synthesis; its 27 clusters of
+five spares replace the sixteen of nine (section 7.4). Revision A1's slice has
+the same cells as the slice of release 1.2. The plan corrected for release 1.1
+stays as the bound, and the routed counts of release 1.2 are given against it
+in the following table.
+
+=============================== ========== ============== ============== =========
+Figure                          Statement  Corrected plan Routed (C4),   Ceiling
+                                of work    1.1            base / rev. B
+=============================== ========== ============== ============== =========
+slice cells, spares aside       27,000     47,300         40,675         54,000
+top cells, slices and spares    12,000     14,700         13,938 /       24,000
+excluded                                                  14,158
+cells in all, 8 slices and top  228,000    393,100        339,338 /
+                                                          339,558
+spare cells                     \-         3,744          3,735
+SRAM macros                     64         64             64
+=============================== ========== ============== ============== =========
+
 11. Scan
 ========
 
