@@ -869,18 +869,21 @@ The counts and the reach as laid out are given in the following table. The
 distances run along x and y from a point of any placement row, and from any
 logic cell, to the nearest cluster's centre, as ``make spare-reach`` measures
 them on each level's placed DEF. That target fails when a logic cell of either
-level lies beyond 65 µm. The slice's figures are measured on run R11's placed
-slice. The top's are computed on run R11's placed top with its spares taken
-out and placed again by the new choice, and are not yet measured on a new
-layout.
+level lies beyond 65 µm. The figures measured on the placed DEFs of release
+1.2's run R12 are given beside those computed on R11's top.
 
 =============== ========== ============ ============= ============ ============
 Level           Clusters   Spare cells  Share of      Farthest     Farthest
                                         placed cells  row point    logic cell
 =============== ========== ============ ============= ============ ============
-slice           25 of 18   450          1.0%          31.4 µm      31.4 µm
+slice, R12      25 of 18   450          1.1%          31.2 µm      31.3 µm
 top, computed   30 of 5    150          1.1%          64.8 µm      56.8 µm
+on R11
+top, R12        27 of 5    135          1.0%          71.4 µm      59.2 µm
 =============== ========== ============ ============= ============ ============
+
+No logic cell of R12's top lies beyond 65 µm. Its farthest row point is a
+row end at the west edge (1.1, 66.0 µm) with no logic near it.
 
 The outlines were set at RTL freeze from the utilization without spares
 (section 7.3). The floorplan check and the slice measurement report the
