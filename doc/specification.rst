@@ -883,7 +883,8 @@ top, R12        27 of 5    135          1.0%          71.4 µm      59.2 µm
 =============== ========== ============ ============= ============ ============
 
 No logic cell of R12's top lies beyond 65 µm. Its farthest row point is a
-row end at the west edge (1.1, 66.0 µm) with no logic near it.
+row end at the west edge (1.1, 66.0 µm), and every logic cell is within
+59.2 µm of a cluster.
 
 The outlines were set at RTL freeze from the utilization without spares
 (section 7.3). The floorplan check and the slice measurement report the
