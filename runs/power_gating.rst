@@ -157,3 +157,18 @@ The release run was started again on the commit with that floorplan.
 ``make signoff`` counted a whole sign-off run as passed by its exit status,
 and SIGNOFF OPEN exits 0. A sign-off step now passes only on its SIGNOFF PASS
 line, and ``scripts/signoff.sh --verdict LOG`` gives the judgement of one log.
+To see it fail once, the slice's whole sign-off run was made again on the
+build of the first start on ``81f0ecf`` (run O12), with a copy of the slice's
+configuration that adds a goal of 20 mW and a pending row for that goal, and
+with the figures that the slice's run had recorded there. The run ended
+SIGNOFF OPEN and exited 0, and the verdict script judged its log OPEN with
+the open row and exited 1 (``excerpts/open_verdict_1_2.txt``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN hga_slice (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+   OPEN
+     fail power_mw: 23.161 (at most 20) [open: demonstration of an OPEN verdict: a goal of 20 mW that the slice misses]
+
+The copy of the configuration and the pending row were left out of the
+repository.
