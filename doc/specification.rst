@@ -918,6 +918,15 @@ top's own registers are balanced to the slices' internal latency. The project's
 insertion and skew script measures both figures across the two levels on the
 routed databases.
 
+Inside the slice the tree runs from the clock pin through the root gate and
+the three SRAM bank gates, and from release 1.2 through the 153 gates that
+synthesis infers on the enabled registers (section 12.3). Each inferred gate
+drives its flops directly or through at most three leaf buffers, so it adds
+one stage to its branch, which the tree builder balances against the free
+branches. In run R12 the slice's flops and SRAMs are reached 170.9 to 223.7 ps
+after the slice's clock pin at SS, and the whole block within 432.0 ps at a
+skew of 29.9 ps.
+
 9. Timing budgets
 =================
 
