@@ -332,3 +332,53 @@ stage does not produce.
      - 0
      - 7,095
      - power_gating.rst
+   * - ``make signoff`` at ``6394827`` (R12)
+     - slice
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +40.5
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 7,095
+     - release_1_2_signoff.rst
+   * - ``make signoff`` at ``6394827`` (R12)
+     - top
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +56.1
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 1,607
+     - release_1_2_signoff.rst
+   * - ``make signoff`` at ``6394827`` (R12)
+     - top, rev. B
+     - ECO, GDS, whole sign-off, SIGNOFF PASS
+     - +38.1
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 1,661
+     - release_1_2_signoff.rst
+   * - ``make signoff`` at ``6394827`` (R12)
+     - slice and top, rev. A1
+     - ECO, GDS, whole sign-off, SIGNOFF PASS
+     - +40.5 / +56.1
+     - 0
+     - +10.0 / +6.9 (FF)
+     - 0
+     - 0
+     - 7,095 / 1,607
+     - release_1_2_signoff.rst
+   * - own checks in ``make signoff`` at ``6394827`` (R12)
+     - both, flat, three revisions
+     - routed netlists with parasitics
+     - +23.3
+     - \-
+     - +10.2 (FF)
+     - \-
+     - \-
+     - \-
+     - excerpts/own_checks_1_2.txt
