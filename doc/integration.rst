@@ -12,7 +12,7 @@ The block sits between the video input block and the display compositor of
 the SoC, and the three exchange data without synchronizers, so the SoC clock
 tree must balance the block against its neighbors (section 3).
 
-Release 1.1 delivers three revisions. The base revision has the readout
+Release 1.2 delivers three revisions. The base revision has the readout
 stream on the north edge. Revision B is the late change, made on the routed
 base database. The readout stream moves to the south edge with a 470 ps
 budget and the false-color output budget rises to 489 ps. Revision A1 changes
@@ -20,43 +20,49 @@ the slice's false-color map so that the overlay colors are shown only for
 pixels in zone 1 or above (*Sorocaba-HGA specification*, section 3.6). It is
 a metal-only fix of the slice, and its top is the base top's layout with A1's
 slice in its eight places. Nothing else at the ports changes in revision B,
-and nothing at all in revision A1 (section 9). Both levels now carry spare
-cells (section 10).
+and nothing at all in revision A1 (section 9). Both levels carry spare cells
+(section 10). Release 1.2 lowers the slice's power with clock gates that
+synthesis infers on its enabled registers, and both levels were laid out
+again, so the pin positions, the clock arrivals and the slice's views differ
+from release 1.1's. What the SoC must change is listed in section 13.
 
 Every functional port is registered next to its edge. The behavior at the
 ports and registers is specified in *Sorocaba-HGA interface*, and the
 structure behind it in *Sorocaba-HGA specification*. Every figure below comes
-from run R11, ``make signoff`` on a clean checkout of commit ``e42579f``, or
-from a script run afterwards on its databases. The parts of R11 and those
+from run R12, ``make signoff`` on a clean checkout of commit ``6394827``, or
+from a script run afterwards on its databases. The parts of R12 and those
 scripts are named in the following table.
 
-============== ======================================================= ==========================================
-Run            Command                                                 Input
-============== ======================================================= ==========================================
-R11-slice      ``signoff run signoff/hga_slice.toml --record``         routed slice
-R11-slice-a1   ``signoff run signoff/hga_slice_a1.toml --record``      routed A1 slice
-R11-top        ``signoff run signoff/hga_top.toml --record``           routed base top
-R11-eco        ``signoff run signoff/hga_top_eco.toml --record``       routed revision B
-R11-top-a1     ``signoff run signoff/hga_top_a1.toml --record``        A1's top
-R11-eco-layout ``make final-top-eco handoff-top-eco equiv-top-eco      routed base top
-               check-eco-sdc``
-R11-a1-layout  ``make final-slice-a1 views-slice-a1 check-a1-abstract  routed slice and base top
-               handoff-slice-a1 final-top-a1 handoff-top-a1``
-R11-own        ``make own-layout-checks``                              routed netlists and parasitics of the
-                                                                       slice and the base top
-R11-own-eco    ``make own-layout-checks``                              the same with revision B's netlist,
-                                                                       parasitics, constraints and chains
-R11-own-a1     ``make own-layout-checks``                              the same with A1's slice and top
-R11-ir         ``make ir-sum``, once for each revision                 reports of the slice and top runs
-R11-pins       ``python3 scripts/pin_map.py``                          final DEF of each revision, after R11
-============== ======================================================= ==========================================
+================ ======================================================= ==========================================
+Run              Command                                                 Input
+================ ======================================================= ==========================================
+R12-slice        ``signoff run signoff/hga_slice.toml --record``         routed slice
+R12-slice-a1     ``signoff run signoff/hga_slice_a1.toml --record``      routed A1 slice
+R12-top          ``signoff run signoff/hga_top.toml --record``           routed base top
+R12-eco          ``signoff run signoff/hga_top_eco.toml --record``       routed revision B
+R12-top-a1       ``signoff run signoff/hga_top_a1.toml --record``        the base top's layout with A1's slice
+R12-slice-layout ``make final-slice views-slice-corners handoff-slice``  slice netlist
+R12-eco-layout   ``make final-top-eco handoff-top-eco equiv-top-eco      routed base top
+                 check-eco-sdc``
+R12-a1-layout    ``make final-slice-a1 views-slice-a1 check-a1-abstract  routed slice and base top
+                 handoff-slice-a1 check-handoff-sdc final-top-a1
+                 handoff-top-a1``
+R12-own          ``make own-layout-checks``                              routed netlists and parasitics of the
+                                                                         slice and the base top
+R12-own-eco      ``make own-layout-checks``                              the same with revision B's netlist,
+                                                                         parasitics, constraints and chains
+R12-own-a1       ``make own-layout-checks``                              the same with A1's slice and top
+R12-ir           ``make ir-sum``, once for each revision                 reports of the slice and top runs
+R12-power        ``make power-breakdown activity-by-unit``               sign-off folders of R12-slice and R12-top
+R12-pins         ``python3 scripts/pin_map.py``                          final DEF of each revision, after R12
+================ ======================================================= ==========================================
 
-All three revisions pass sign-off. R11-slice, R11-slice-a1, R11-top, R11-eco
-and R11-top-a1 each end with ``SIGNOFF PASS``, and the project's own checks
-and the IR sums pass for every revision (R11-own, R11-own-eco, R11-own-a1,
-R11-ir). Every step of R11 passed. Release 1.0 (run R, commit ``b346d18``) had
-the same pins and budgets, but its clock arrival at the port registers was
-earlier (section 3).
+All three revisions pass sign-off. R12-slice, R12-slice-a1, R12-top, R12-eco
+and R12-top-a1 each end with ``SIGNOFF PASS``, and the project's own checks
+and the IR sums pass for every revision (R12-own, R12-own-eco, R12-own-a1,
+R12-ir). Every step of R12 passed. Release 1.1 (run R11, commit ``e42579f``)
+had the same ports and budgets, but the pin positions within each edge, the
+clock arrivals and the slice's views differ (section 13).
 
 2. Pin map
 ==========
@@ -88,39 +94,43 @@ supplies         ``VDD``, ``VSS``                                M7 straps  M7 s
 ---------------------------------
 
 The following tables were generated by ``scripts/pin_map.py`` from the base
-revision's final DEF (R11-pins). Its output for revision A1's final DEF is
-identical, and so is its output for release 1.0's base revision. Coordinates
-are pin centers in µm from the lower left corner of the die, along the edge
-that the pin sits on. West and east pins are on M4, north and south pins on
-M5, and every signal pin is 0.024 x 0.084 µm.
+revision's final DEF (R12-pins). Revision A1's top is that layout itself.
+Coordinates are pin centers in µm from the lower left corner of the die,
+along the edge that the pin sits on. West and east pins are on M4, north and
+south pins on M5, and every signal pin is 0.024 x 0.084 µm. The layout places
+the pins of a group beside the registers that they reach, so positions within
+an edge move when the top is laid out again. Against release 1.1 the pins of
+most groups have moved within their edges, and the scan pins have been spread
+along the south edge (section 2.4). Edges, layers and pin sizes are
+unchanged.
 
 ===== ======================= ====== ==== ===== ====================
 Edge  Bus                     Dir    Pins Layer Span, µm
 ===== ======================= ====== ==== ===== ====================
 north ``cfg_ack``             output 1    M5    x 161.532
-north ``cfg_addr[15:0]``      input  16   M5    x 158.364 to 161.436
-north ``cfg_err``             output 1    M5    x 161.052
-north ``cfg_rdata[31:0]``     output 32   M5    x 156.828 to 160.956
+north ``cfg_addr[15:0]``      input  16   M5    x 159.996 to 161.436
+north ``cfg_err``             output 1    M5    x 159.900
+north ``cfg_rdata[31:0]``     output 32   M5    x 156.828 to 159.804
 north ``cfg_req``             input  1    M5    x 156.732
 north ``cfg_wdata[31:0]``     input  32   M5    x 153.660 to 156.636
 north ``cfg_we``              input  1    M5    x 153.564
 north ``clk``                 input  1    M5    x 312.780
-north ``meta_maxcll[127:0]``  output 128  M5    x 93.660 to 558.684
-north ``meta_maxfall[127:0]`` output 128  M5    x 94.428 to 558.780
-north ``meta_valid[7:0]``     output 8    M5    x 102.108 to 527.580
+north ``meta_maxcll[127:0]``  output 128  M5    x 118.044 to 509.148
+north ``meta_maxfall[127:0]`` output 128  M5    x 121.692 to 505.020
+north ``meta_valid[7:0]``     output 8    M5    x 126.684 to 502.812
 north ``reg_clk``             input  1    M5    x 150.300
 north ``reg_rst_n``           input  1    M5    x 150.204
-north ``ro_data[127:0]``      output 128  M5    x 285.756 to 311.388
-north ``ro_last``             output 1    M5    x 278.268
-north ``ro_ready``            input  1    M5    x 273.948
-north ``ro_slice[2:0]``       output 3    M5    x 274.044 to 274.236
-north ``ro_valid``            output 1    M5    x 273.852
+north ``ro_data[127:0]``      output 128  M5    x 282.012 to 310.812
+north ``ro_last``             output 1    M5    x 279.036
+north ``ro_ready``            input  1    M5    x 276.348
+north ``ro_slice[2:0]``       output 3    M5    x 276.444 to 276.636
+north ``ro_valid``            output 1    M5    x 276.252
 north ``rst_n``               input  1    M5    x 150.108
 east  ``fc_data[255:0]``      output 256  M4    y 16.284 to 294.780
-east  ``fc_valid[7:0]``       output 8    M4    y 152.124 to 282.492
-south ``scan_en``             input  1    M5    x 312.732
-south ``scan_in[35:0]``       input  36   M5    x 272.796 to 352.764
-south ``scan_out[35:0]``      output 36   M5    x 308.988 to 316.188
+east  ``fc_valid[7:0]``       output 8    M4    y 140.796 to 282.492
+south ``scan_en``             input  1    M5    x 290.364
+south ``scan_in[35:0]``       input  36   M5    x 89.916 to 535.644
+south ``scan_out[35:0]``      output 36   M5    x 160.764 to 465.180
 west  ``pix_data[223:0]``     input  224  M4    y 16.284 to 294.780
 west  ``pix_valid[7:0]``      input  8    M4    y 27.036 to 284.028
 ===== ======================= ====== ==== ===== ====================
@@ -133,20 +143,20 @@ fields.
 ===== ================== ================ ================== =============== ==================================== =================
 Slice ``pix_data``, y    ``pix_valid``, y ``fc_data``, y     ``fc_valid``, y ``meta_maxcll``, ``meta_maxfall``, x ``meta_valid``, x
 ===== ================== ================ ================== =============== ==================================== =================
-0     284.124 to 294.780 284.028          282.588 to 294.780 282.492         93.660 to 116.604                    102.108
-1     288.924 to 291.996 283.932          286.428 to 290.364 282.396         225.468 to 240.636                   236.508
-2     285.852 to 288.828 283.836          283.068 to 286.332 282.300         385.596 to 395.004                   390.972
-3     284.220 to 294.684 283.740          282.684 to 294.300 282.204         519.420 to 532.668                   527.100
-4     16.284 to 24.060   27.036           16.284 to 19.260   153.180         150.492 to 153.468                   150.396
-5     18.684 to 21.276   27.132           19.356 to 22.332   282.108         173.244 to 307.548                   238.236
-6     21.372 to 24.252   27.228           22.428 to 25.404   153.948         449.244 to 453.564                   402.300
-7     24.348 to 26.940   27.324           25.500 to 28.476   152.124         501.180 to 558.780                   527.580
+0     284.124 to 294.780 284.028          282.588 to 294.780 282.492         118.044 to 126.876                   126.684
+1     289.020 to 291.996 283.932          286.524 to 290.076 282.396         207.420 to 216.348                   211.644
+2     285.852 to 288.924 283.836          283.068 to 286.428 282.300         408.156 to 418.716                   415.836
+3     284.220 to 294.684 283.740          282.684 to 294.012 282.204         499.740 to 509.148                   502.812
+4     16.284 to 23.196   27.036           16.284 to 20.796   282.108         150.492 to 153.468                   150.396
+5     18.588 to 21.180   27.132           19.068 to 22.332   269.916         171.996 to 176.316                   206.844
+6     21.276 to 24.252   27.228           22.428 to 25.404   151.836         450.492 to 453.564                   419.196
+7     24.348 to 26.940   27.324           25.500 to 28.476   140.796         476.796 to 481.980                   483.324
 ===== ================== ================ ================== =============== ==================================== =================
 
 2.3 Revision B
 --------------
 
-The same script was run on revision B's final DEF (R11-pins). Its output
+The same script was run on revision B's final DEF (R12-pins). Its output
 differs from the base revision's only in the readout stream's rows, which are
 listed in the following table. Every other pin, the slice fields and the
 supply straps keep the positions of section 2.2.
@@ -154,16 +164,41 @@ supply straps keep the positions of section 2.2.
 ===== ======================= ====== ==== ===== ====================
 Edge  Bus                     Dir    Pins Layer Span, µm
 ===== ======================= ====== ==== ===== ====================
-south ``ro_data[127:0]``      output 128  M5    x 303.276 to 322.860
-south ``ro_last``             output 1    M5    x 303.180
-south ``ro_ready``            input  1    M5    x 302.700
-south ``ro_slice[2:0]``       output 3    M5    x 302.796 to 303.084
-south ``ro_valid``            output 1    M5    x 302.892
+south ``ro_data[127:0]``      output 128  M5    x 306.924 to 319.116
+south ``ro_last``             output 1    M5    x 306.828
+south ``ro_ready``            input  1    M5    x 306.348
+south ``ro_slice[2:0]``       output 3    M5    x 306.540 to 306.732
+south ``ro_valid``            output 1    M5    x 306.444
 ===== ======================= ====== ==== ===== ====================
 
-The 134 readout pins stand in the strap-free band in two groups, 65 pins from
-x = 302.700 to 308.844 µm and 69 pins from 316.332 to 322.860 µm, on either
-side of the scan outputs.
+The 134 readout pins stand in one group in the strap-free band, from x =
+306.348 to 319.116 µm, east of the top's own scan pins.
+
+2.4 Scan pins
+-------------
+
+Each slice's four ``scan_in`` and four ``scan_out`` pins stand on the south
+edge under its own column, so the chains of a northern slice cross the die
+once, and the top's own chains and ``scan_en`` stand just west of the band
+kept for revision B's readout pins (*Sorocaba-HGA specification*, section
+7.2). The positions are read from the same DEFs and are listed in the
+following table. Every revision has the same scan pins.
+
+============ ========== ========================= =========================
+Column       Chains     ``scan_in``, x in µm      ``scan_out``, x in µm
+============ ========== ========================= =========================
+slices 0, 4  0 to 3,    89.916 to 90.588          160.764 to 161.436
+             16 to 19
+slices 1, 5  4 to 7,    242.940 to 243.612        259.932 to 260.700
+             20 to 23
+top          32 to 35   289.500 to 289.788        290.460 to 290.748
+slices 2, 6  8 to 11,   381.948 to 382.620        334.812 to 335.484
+             24 to 27
+slices 3, 7  12 to 15,  534.972 to 535.644        464.508 to 465.180
+             28 to 31
+============ ========== ========================= =========================
+
+``scan_en`` stands at x = 290.364 µm.
 
 3. Clocks
 =========
@@ -182,40 +217,45 @@ Pin         SDC clock    Frequency    Use
 The port budgets count from the mean clock arrival at the port registers
 (*Sorocaba-HGA interface*, section 1). The SoC tree must therefore take that
 mean as the block's insertion delay when it balances the block against the
-input block and the compositor. The mean is measured by sign-off over the 898
-port registers on ``clk``. The insertion to every flop and SRAM is measured by
-the project's own script over 75,988 clock pins: the 1,316 flops of the top on
-``clk``, and in each slice 9,318 flops and both clock pins of its eight SRAMs.
-The spare flops are not clock sinks, because their clock pins are tied low.
-Both figures are listed in the following table, with the specification's
-limits of 595 ps insertion and 100 ps skew.
+input block and the compositor. The mean is measured by sign-off over the
+898 port registers on ``clk``. The insertion to every flop and SRAM is
+measured by the project's own script over 75,988 clock pins: the 1,316 flops
+of the top on ``clk``, and in each slice 9,318 flops and both clock pins of its
+eight SRAMs. The slice's clock gates are not counted as sinks, and the spare
+flops are not clock sinks, because their clock pins are tied low. Both figures
+are listed in the following table, with the specification's limits of 595 ps
+insertion and 100 ps skew.
 
-====== ============== ============== ================ =============== ========
-Corner Port registers Port registers Port registers   All clock pins, Skew, ps
-       mean, base     mean, B        mean, A1         every revision,
-       (R11-top), ps  (R11-eco), ps  (R11-top-a1), ps ps
-====== ============== ============== ================ =============== ========
-SS     435.7          435.6          435.7            436.2 to 469.0  32.9
-TT     337.1          337.1          337.1            331.3 to 361.8  30.5
-FF     279.7          279.7          279.7            269.7 to 299.1  29.4
-====== ============== ============== ================ =============== ========
+====== ============== ============== ================ ================ ================ =========
+Corner Port registers Port registers Port registers   All clock pins,  All clock pins,  Skew, ps,
+       mean, base     mean, B        mean, A1         base and A1      B (R12-own-eco), base / B
+       (R12-top), ps  (R12-eco), ps  (R12-top-a1), ps (R12-own,        ps
+                                                      R12-own-a1), ps
+====== ============== ============== ================ ================ ================ =========
+SS     412.2          416.6          412.2            402.1 to 432.0   404.6 to 434.7   29.9 / 30.2
+TT     316.8          320.7          316.8            302.3 to 330.2   304.6 to 332.5   27.9 / 27.9
+FF     261.6          265.1          261.6            242.6 to 273.8   245.1 to 275.9   31.3 / 30.8
+====== ============== ============== ================ ================ ================ =========
 
 The SS figures are judged and the others are given for information. The
 insertion is the latest arrival of the rising edge with the 5% late derate,
 and the skew is the spread of those arrivals. Revisions B and A1 leave the
-clock tree as it was, and the project's script measures the same arrivals in
-all three (R11-own, R11-own-eco, R11-own-a1), except revision B's earliest pin
-at SS, at 436.1 ps. At SS the latest port register (``fc_valid[7]``'s) is
-clocked 40.9 ps after the mean in the base revision (R11-top), 41.0 ps in
-revision B (R11-eco) and 40.9 ps in revision A1 (R11-top-a1). The 86 port
-registers on ``reg_clk`` are reached at a mean of 68.4 ps at SS (R11-top) and
-need no balancing, because every path between ``reg_clk`` and ``clk`` crosses
-a synchronizer.
+clock tree as it was, and revision A1's arrivals are the base's (R12-own-a1,
+R12-top-a1). Sign-off's frozen check finds revision B's clock tree unchanged
+as well, yet R12-own-eco measures its clock pins 2.1 to 2.7 ps later than the
+base's, and R12-eco its port registers' mean 3.5 to 4.4 ps later. No cause
+was isolated. At SS the latest port register
+(``u_reset_sync.slice_rst_n[4]``, which ends a top chain) is clocked 20.8 ps
+after the mean in the base revision (R12-top), 21.1 ps in revision B
+(R12-eco) and 20.8 ps in revision A1 (R12-top-a1). The 85 port registers on
+``reg_clk`` are reached at a mean of 57.2 ps at SS (R12-top) and need no
+balancing, because every path between ``reg_clk`` and ``clk`` crosses a
+synchronizer.
 
-In release 1.0 the mean arrival at the port registers was 411.8 ps at SS,
-323.2 ps at TT and 272.0 ps at FF, and the insertion to every clock pin was
-at most 430.1 ps at SS (run R). An SoC tree balanced for release 1.0 must be
-balanced again for release 1.1.
+In release 1.1 the mean arrival at the port registers was 435.7 ps at SS,
+337.1 ps at TT and 279.7 ps at FF, and the insertion to every clock pin was at
+most 469.0 ps at SS (run R11). An SoC tree balanced for release 1.1 must be
+balanced again for release 1.2 (section 13).
 
 4. Resets and power-up
 ======================
@@ -252,10 +292,10 @@ pins are timed with a maximum delay of 0.94 ns to the first synchronizer flop
 and no hold check. The slack of each is listed in the following table (SS).
 
 ============= ============== ==================== ========================
-Pin           Base (R11-top) Revision B (R11-eco) Revision A1 (R11-top-a1)
+Pin           Base (R12-top) Revision B (R12-eco) Revision A1 (R12-top-a1)
 ============= ============== ==================== ========================
-``rst_n``     +844.2 ps      +844.2 ps            +844.2 ps
-``reg_rst_n`` +861.1 ps      +861.1 ps            +861.1 ps
+``rst_n``     +841.9 ps      +841.9 ps            +841.9 ps
+``reg_rst_n`` +862.4 ps      +862.1 ps            +862.4 ps
 ============= ============== ==================== ========================
 
 5. Port budgets
@@ -281,8 +321,8 @@ Group             Base and revision A1 Revision B
 ================= ==================== ==========
 
 The worst slack of each group is listed in the next table. It is the worst
-endpoint slack, in sign-off's own timing tables of R11-top, R11-eco and
-R11-top-a1, among the paths that start or end at the group's ports. Setup is
+endpoint slack, in sign-off's own timing tables of R12-top, R12-eco and
+R12-top-a1, among the paths that start or end at the group's ports. Setup is
 taken at SS and hold at FF, both on extracted parasitics with propagated
 clocks and 5% derates.
 
@@ -290,19 +330,19 @@ clocks and 5% derates.
 Group             Setup, ps Setup, ps Setup, ps Hold, ps Hold, ps   Hold, ps
                   base      B         A1        base     B          A1
 ================= ========= ========= ========= ======== ========== ========
-``pix_*``         +266.6    +268.4    +266.6    +13.7    +13.6      +13.7
-``fc_*``          +230.8    +116.0    +230.8    +63.2    +63.3      +63.2
-``ro_valid``,     +256.6    +15.1     +256.6    +46.2    +143.3     +46.2
+``pix_*``         +253.4    +252.8    +253.4    +21.1    +20.8      +21.1
+``fc_*``          +243.1    +130.2    +243.1    +59.7    +59.7      +59.7
+``ro_valid``,     +241.4    +38.1     +241.4    +53.8    +131.7     +53.8
 ``ro_data``,
 ``ro_last``,
 ``ro_slice``
-``ro_ready``      +139.0    +41.8     +139.0    +29.0    +44.6 [#]_ +29.0
-``meta_*``        +116.0    +114.2    +116.0    +44.8    +44.7      +44.8
-``cfg_*`` inputs  +5,837.0  +5,837.0  +5,837.0  +14.6    +14.6      +14.6
-``cfg_*`` outputs +5,711.4  +5,712.1  +5,711.4  +68.3    +68.1      +68.3
+``ro_ready``      +141.3    +85.0     +141.3    +32.5    +31.7 [#]_ +32.5
+``meta_*``        +140.3    +140.4    +140.3    +47.4    +47.4      +47.4
+``cfg_*`` inputs  +5,839.3  +5,839.3  +5,839.3  +12.9    +12.9      +12.9
+``cfg_*`` outputs +5,673.3  +5,673.3  +5,673.3  +65.0    +65.0      +65.0
 ================= ========= ========= ========= ======== ========== ========
 
-.. [#] Sign-off's tables of R11-eco hold no FF endpoint whose worst hold path
+.. [#] Sign-off's tables of R12-eco hold no FF endpoint whose worst hold path
    starts at ``ro_ready``, so the figure is the worst hold slack of the D
    pins of the arbiter's output registers, which ``ro_ready`` reaches, and
    bounds it from below.
@@ -312,12 +352,12 @@ port takes 2.5 ns of the 10 ns period. The scan ports then have the slack
 listed in the following table.
 
 ================= ============== ==================== ========================
-Scan ports        Base (R11-top) Revision B (R11-eco) Revision A1 (R11-top-a1)
+Scan ports        Base (R12-top) Revision B (R12-eco) Revision A1 (R12-top-a1)
 ================= ============== ==================== ========================
-inputs, setup SS  +6,866.9 ps    +6,868.2 ps          +6,866.9 ps
-outputs, setup SS +6,901.4 ps    +6,899.1 ps          +6,901.4 ps
-inputs, hold FF   +27.7 ps       +29.3 ps             +27.7 ps
-outputs, hold FF  +75.5 ps       +76.0 ps             +75.6 ps
+inputs, setup SS  +6,896.9 ps    +6,896.4 ps          +6,896.9 ps
+outputs, setup SS +6,919.1 ps    +6,887.2 ps          +6,919.1 ps
+inputs, hold FF   +6.9 ps        +7.0 ps              +6.9 ps
+outputs, hold FF  +79.2 ps       +79.1 ps             +79.2 ps
 ================= ============== ==================== ========================
 
 Revision B's budgets were applied by its own constraints, which set the
@@ -325,13 +365,13 @@ false-color outputs to 489 ps and the readout stream to 470 ps. Sign-off's
 ``sdc`` check did not hold them to revision B's configuration, because the
 included limits' ``fc_*`` and ``ro_*`` entries match first. ``make
 check-eco-sdc`` holds the constraints to those budgets instead, and found 0 of
-79 port budgets missed (R11-eco-layout).
+79 port budgets missed (R12-eco-layout).
 
-6. Supplies and IR drop
-=======================
+6. Supplies, IR drop and power
+==============================
 
 The supply pins are vertical M7 straps over the whole height of the die, as
-the following table shows (R11-pins). They stand in VSS and VDD pairs
+the following table shows (R12-pins). They stand in VSS and VDD pairs
 registered to each slice column, 10.80 µm apart within a column. A pair also
 stands in each channel outside the band, 8.22 µm from its neighbors. The gap
 near the middle of the die is the band kept free of straps for the readout
@@ -350,24 +390,45 @@ top, with ideal supplies at the M7 pins. The SoC grid's own drop up to those
 pins is outside this limit. The measured drops are listed in the following
 table, in percent of the 0.7 V supply as sign-off states them.
 
-==== ============= ========= ========= ============ ========= ======== ========
-Rail Slice         Top, base Top, B    Top, A1      Sum, base Sum, B   Sum, A1
-     (R11-slice,   (R11-top) (R11-eco) (R11-top-a1) (R11-ir)  (R11-ir) (R11-ir)
-     R11-slice-a1)
-==== ============= ========= ========= ============ ========= ======== ========
-VDD  0.891%        0.910%    0.910%    0.910%       1.801%    1.801%   1.801%
-VSS  1.025%        0.867%    0.868%    0.867%       1.892%    1.893%   1.892%
-==== ============= ========= ========= ============ ========= ======== ========
+==== =========== ============== ========= ========= ============ ========= ======== ========
+Rail Slice       Slice, A1      Top, base Top, B    Top, A1      Sum, base Sum, B   Sum, A1
+     (R12-slice) (R12-slice-a1) (R12-top) (R12-eco) (R12-top-a1) (R12-ir)  (R12-ir) (R12-ir)
+==== =========== ============== ========= ========= ============ ========= ======== ========
+VDD  1.147%      1.147%         0.752%    0.758%    0.752%       1.899%    1.905%   1.899%
+VSS  1.244%      1.244%         0.735%    0.745%    0.735%       1.979%    1.989%   1.979%
+==== =========== ============== ========= ========= ============ ========= ======== ========
 
-The slice's worst points are a flop of the histogram engine (VDD) and a clock
-tree buffer (VSS), in the base slice and in A1's. The top's worst points are a
-clock leaf buffer in the southwest corner (VDD) and the clock root buffer in
-the north strip (VSS), in the base revision and revision B. Revision A1 has the same worst points as the base revision (R11-top-a1).
+The slice's worst points are a clock leaf buffer (VDD) and a hold buffer
+(VSS) side by side near (54.7, 28.8) µm, in the base slice and in A1's. The
+top's worst point on both rails is the clock root buffer in the north strip,
+at (313.4, 307.5) µm, in the base revision. In revision B the VDD worst point
+is a cell beside it, and in revision A1, whose slices draw 0.003 mW less, a
+cell in the southwest corner at (20.0, 15.9) µm.
 
-The block takes 228.2 mW at the typical corner with the activity of the
-testbench's workload run in the base revision (R11-top), of which 224.8 mW
-are the eight slices at 28.09 mW each (R11-slice). Revision B takes 228.2 mW
-as well (R11-eco), and revision A1 228.2 mW (R11-top-a1).
+Power is measured by sign-off on the testbench's workload run, in mode
+``func`` at the TT corner, over the whole run of 21,905.128 ns
+(``workload_ns``) at both levels, with each SRAM at 1.5 mW. The figures are
+listed in the following table, with the goals of release 1.2, each an upper
+bound.
+
+================================= ========= ========== ========== ===========
+Figure                            Goal      Base       Revision B Revision A1
+================================= ========= ========== ========== ===========
+slice (R12-slice, R12-slice-a1)   23.9 mW   23.16 mW   23.16 mW   23.16 mW
+block (R12-top, R12-eco,          194.0 mW  188.4 mW   188.4 mW   188.3 mW
+R12-top-a1)
+top's own logic in the block      \-        3.09 mW    3.10 mW    3.08 mW
+================================= ========= ========== ========== ===========
+
+The slice's Liberty views carry no power data (section 11). The top's sign-off
+counts each slice at the power of its own sign-off run, and an SoC power
+budget must take the slice's figure from here as well. The workload has a
+valid pixel in 26.4% of the cycles, and a 12G-SDI stream in about 55.9% of the
+cycles of an active line. Scaled to that share by the method of *Power of
+release 1.1 by group and unit*, section 5, the base slice would draw about
+23.80 mW and the block about 193.5 mW (R12-power). That estimate is not
+measured by any run, and it scales the switching of the workload's flat
+frames, so a real picture may raise the part that follows the pixels.
 
 7. Scan
 =======
@@ -385,13 +446,16 @@ top, 1             ``reg_clk`` ``[35]``           142
 ================== =========== ================== ====================
 
 The longest chain has 2,330 flops, so a load takes 23.3 µs at 100 MHz. The
-clock gates of each slice (one at its root, one for each SRAM bank) are ICG
-cells whose test enable is ``scan_en``. Scan shift writes the SRAMs at random,
-so every scan test must be followed by a core reset. A shift simulation of
-the routed netlists passes 256 bits through each of the 36 chains with no
-error, in every revision (R11-own, R11-own-eco, R11-own-a1). Revisions B and
-A1 keep the chains of the base revision. The spare flops are in no chain. No
-test patterns have been generated, and capture at speed is not a target.
+clock gates of each slice are ICG cells whose test enable is ``scan_en``. They
+are one at its root and one for each SRAM bank, as the RTL has them, and the
+153 gates that synthesis infers below them on the registers that load through
+an enable, so scan shift clocks every flop. Scan shift writes the SRAMs at
+random, so every scan test must be followed by a core reset. A shift
+simulation of the routed netlists passes 256 bits through each of the 36
+chains with no error, in every revision (R12-own, R12-own-eco, R12-own-a1).
+Revisions B and A1 keep the chains of the base revision, and the pins of each
+chain are given in section 2.4. The spare flops are in no chain. No test
+patterns have been generated, and capture at speed is not a target.
 
 8. Readout stream
 =================
@@ -416,15 +480,16 @@ protocol, the registers behind the pins and the logic are the same.
 Figure           Base and revision A1  Revision B
 ================ ===================== =====================
 edge             north                 south
-pins, x in µm    273.852 to 311.388    302.700 to 322.860
+pins, x in µm    276.252 to 310.812    306.348 to 319.116
 output budget    425 ps                470 ps
 ``ro_ready``     input 425 ps          input 470 ps
 ================ ===================== =====================
 
-In revision B each readout net crosses both slice rows on M7 in two hops,
-with repeaters in the north strip and in the horizontal channel between the
-rows and a buffer beside its port in the south strip. The receiver at the
-south edge is given the 470 ps budget at the block's pins.
+In revision B each readout net crosses both slice rows on M7 in two hops, from
+the north strip to a repeater in the horizontal channel between the rows and
+on to a buffer beside its port in the south strip. In R12, 16 of the 134 nets
+also take a new repeater in the north strip (R12-eco-layout). The receiver at
+the south edge is given the 470 ps budget at the block's pins.
 
 9. Revision A1
 ==============
@@ -440,15 +505,15 @@ section 4.2).
 Nothing changes at the ports of the slice or of the block. The pin names,
 edges, positions and budgets, the pixel latency of 21 cycles and the register
 map are the base revision's. A1's slice abstract is identical to the base
-slice's (R11-a1-layout), the pin map of A1's top is identical to the base's
-(R11-pins), and sign-off finds no change in the top's netlist, placement,
-clock tree, ports, pins or outline against the routed base top (R11-top-a1).
-The clock tree, the scan chains and the supply straps are the base
+slice's (R12-a1-layout), and A1's top is the base top's routed layout itself,
+which A1's sign-off configuration names by its DEF (R12-top-a1). The clock
+tree, the scan chains and the supply straps are therefore the base
 revision's as well.
 
-The change is made in the slice's metal alone. Six spare cells of one cluster
-gate the select's flag inputs with the zone, 17 nets are routed again, and
-every cell and the fill keep their places. A1's top is the base top's layout
+The change is made in the slice's metal alone. Six spare cells of one
+cluster (cluster 22 in release 1.2) gate the select's flag inputs with the
+zone, 17 nets are routed again, and every cell and the fill keep their
+places. A1's top is the base top's layout
 with A1's slice in its eight places. Its netlist is identical to the base
 top's, and its GDS holds A1's slice. An integrator therefore takes A1's slice
 views and A1's top GDS and netlist, with the base top's LEF, SPEF and SDC
@@ -458,25 +523,27 @@ views and A1's top GDS and netlist, with the base top's LEF, SPEF and SDC
 ===============
 
 Both levels carry spare cells for a later metal-only fix. Each slice holds 25
-clusters of 18 cells on a 5 x 5 grid over its core, and the top 16 clusters
-of 9 placed where its own logic lies, in the edge strips and the channels.
-No cluster stands in the south rows kept for revision B. The cells and their
-counts are listed in the following table (``scripts/cells_by_kind.py`` on the
-routed DEFs of R11).
+clusters of 18 cells on a 5 x 5 grid over its core. The top holds clusters of
+five, in four mixes taken in turn, placed where its own logic lies until every
+logic cell of the top is within 65 µm of one (*Sorocaba-HGA specification*,
+section 7.4). Release 1.2's top has 27 of them, in the edge strips and the
+channels, where release 1.1's had 16 clusters of 9. No cluster stands in the
+south rows kept for revision B. The cells and their counts are listed in the
+following table (``scripts/cells_by_kind.py`` on the routed DEFs of R12).
 
 ======= ===== ===== ===== ===== ===== ==== ==== ==== ====== ===== ===== =====
 Level   INV   NAND2 NOR2  AOI21 OAI21 AO22 XOR2 BUF  DFFHQN TIEHI TIELO All
 ======= ===== ===== ===== ===== ===== ==== ==== ==== ====== ===== ===== =====
 slice   75    75    75    25    25    25   25   25   25     25    50    450
-top     24    24    24    8     8     8    8    8    8      8     16    144
+top     21    21    21    7     7     6    7    6    6      6     27    135
 ======= ===== ===== ===== ===== ===== ==== ==== ==== ====== ===== ===== =====
 
-The block holds 3,744 spare cells. They are named ``spare_<cluster>_<cell>``,
+The block holds 3,735 spare cells. They are named ``spare_<cluster>_<cell>``,
 use LVT, and are dont_touch together with their tie nets. Every input is tied
 low, the flops' clock pins included, and every output is left open, so an
 integrator sees them in the netlists and the GDS as cells with open outputs.
 They take no scan chain and are no sink of the clock tree. In revision A1 six
-spares of the slice's cluster 16 are in use and drive the select.
+spares of the slice's cluster 22 are in use and drive the select.
 
 11. Hand-off views
 ==================
@@ -509,22 +576,34 @@ The slice's SDC files are the constraints that the router writes after the
 clock tree, one file a mode, and they stand alone: each holds the clock, the
 mode's setting of ``scan_en``, the derates and the port budgets against one
 reference register. Revision A1's two files are written by its metal-only
-change, which leaves ``scan_en`` free. They lack the ``set_case_analysis`` of
-``scan_en`` (0 in ``func``, 1 in ``shift``) that the base slice's files hold,
-so that line must be added when A1's slice is timed on its own.
+change. From release 1.2 they hold the same ``set_case_analysis`` of
+``scan_en`` (0 in ``func``, 1 in ``shift``) and the same derates of the SRAM
+as the base slice's files, and each of the four files reads alone in the
+timer (``make check-handoff-sdc``, R12-a1-layout). A1's files differ from the
+base slice's in the library list and, in ``hga_slice.func.sdc``, in the
+reference register of the port budgets (``u_config.shadow_palette[120]``
+against ``u_stats.u_wave_engine.newest_word[16]``, which R12-slice clocks
+1.9 ps apart at SS).
 
 The top's files are written after layout, and each port budget on ``clk`` is
-set against one reference pin, the register that the layout's own timing
-clocked nearest the mean arrival (``u_cfg_broadcast.scratch[27]``). Sign-off
-clocks that register 2.8 ps before the mean at SS (R11-top). Revision B's
-files differ from the base's only in the budgets of the ``fc_*`` and ``ro_*``
+set against one reference pin, a register that the layout's own timing
+chooses (``u_reset_sync.slice_rst_n[6]`` in R12). Sign-off clocks that
+register 16.4 ps after the port registers' mean at SS, 13.1 ps at TT and
+9.8 ps at FF (R12-top), where release 1.1's reference was 2.8 ps before the
+mean at SS. Timed with these files, an input therefore keeps that much less
+slack than in sign-off, and an output that much more. Revision B's files
+differ from the base's only in the budgets of the ``fc_*`` and ``ro_*``
 ports and, in ``hga_top.shift.sdc``, in the reference register on ``clk``.
-Revision A1's top has no LEF, SPEF or SDC of its own, and R11-top-a1 and
-R11-own-a1 time it with the base top's constraints and parasitics. The top is
-delivered without a Liberty view of its own. In R11 the folders
-were written by the layout step of each level and revision (``handoff-slice``,
-``handoff-slice-a1``, ``handoff-top``, ``handoff-top-eco``,
-``handoff-top-a1``), the targets that ``make handoff`` runs together.
+Revision A1's top has no LEF, SPEF or SDC of its own, and R12-top-a1 and
+R12-own-a1 time it with the base top's constraints and parasitics. The top is
+delivered without a Liberty view of its own.
+
+The slice's Liberty views carry timing and pin capacitance but no power
+data, so the SoC takes a slice's power from its sign-off figure (section 6).
+In R12 the folders were written by the layout step of each level and
+revision (``handoff-slice``, ``handoff-slice-a1``, ``handoff-top``,
+``handoff-top-eco``, ``handoff-top-a1``), the targets that ``make handoff``
+runs together.
 
 12. Estimates
 =============
@@ -537,9 +616,66 @@ estimates:
 * the timing of every path into and out of the SRAMs, which reaches the top
   through the slice's timing views,
 * the power of section 6,
-* the IR drops of section 6, which follow from that power.
+* the IR drops of section 6, which follow from that power,
+* the 12G-SDI estimate of section 6, which scales that power.
 
-The slices are timed in R11-top, R11-eco and R11-top-a1 by their views, not
-flat. Flat timing across both levels gives +14.1 ps of setup slack at SS and
-+8.8 ps of hold slack at FF in every revision (R11-own, R11-own-eco,
-R11-own-a1).
+The slices are timed in R12-top, R12-eco and R12-top-a1 by their views, not
+flat. Flat timing across both levels gives +23.3 ps of setup slack at SS and
++10.2 ps of hold slack at FF in every revision (R12-own, R12-own-eco,
+R12-own-a1).
+
+13. Changes from release 1.1
+============================
+
+What an SoC that took release 1.1 must change for release 1.2 is listed in
+the following table, from run R11 (commit ``e42579f``) and run R12. The
+ports, budgets, edges, protocols and register map are unchanged.
+
+======================================= ===================== ===================== ================
+Figure                                  Release 1.1 (R11)     Release 1.2 (R12)     Run
+======================================= ===================== ===================== ================
+slice Liberty, ``clk`` capacitance,     11.68 / 11.86 /       12.40 / 12.58 /       R12-slice-layout
+SS / TT / FF                            12.13 fF              12.85 fF
+slice Liberty, clock path inside the    186.4 to 210.5 ps     197.8 to 221.5 ps     R12-slice-layout
+slice at SS (``max_clock_tree_path``,
+rising, over the table's input slews)
+slice Liberty, power data               none                  none                  R12-slice-layout
+slice power, workload run at TT         28.09 mW              23.16 mW              R12-slice
+block power, workload run at TT         228.2 mW              188.4 mW              R12-top
+12G-SDI estimate, slice / block         28.5 / 231.6 mW       23.80 / 193.5 mW      R12-power
+insertion to every clock pin, SS / TT / 469.0 / 361.8 /       432.0 / 330.2 /       R12-own
+FF                                      299.1 ps              273.8 ps
+skew over every clock pin, SS           32.9 ps               29.9 ps               R12-own
+port registers' mean arrival, SS / TT / 435.7 / 337.1 /       412.2 / 316.8 /       R12-top
+FF                                      279.7 ps              261.6 ps
+latest port register after the mean, SS 40.9 ps               20.8 ps               R12-top
+                                        (``fc_valid[7]``)     (``slice_rst_n[4]``)
+``reg_clk`` port registers' mean, SS    68.4 ps               57.2 ps               R12-top
+reference register of the top's         2.8 ps before         16.4 ps after         R12-top
+hand-off SDC against the mean, SS
+======================================= ===================== ===================== ================
+
+Figures of revision B and revision A1 are given in sections 3 to 6. The SoC
+clock tree must be balanced again to the new mean arrival at the port
+registers, which is 23.5 ps earlier at SS than in release 1.1, and the SoC
+timing takes the slice's new Liberty views, the pin positions of section 2
+and the slice's power from section 6.
+
+The ``clk`` pin of the slice drives the first buffer of its tree, as in
+release 1.1. The capacitance rose by 0.72 fF at every corner with the net from
+the pin to that buffer, which R12's extraction gives 10.14 fF against 9.42 fF
+in R11, the buffer having been placed anew. The clock path inside the slice is
+11.0 to 11.4 ps longer at SS over the input slews of the view, and at SS the
+latest clock pins of each slice are now registers of the linearizer's table
+behind an inferred clock gate (R12-own). The block's insertion fell
+nonetheless, because the top's tree was built again for the new placement. The
+finish's own insertion report of the top puts the slice clock pins at a mean
+of 207.6 ps at SS, against 240.0 ps in release 1.1, and the top's own
+registers at 387.8 ps, against 418.0 ps. No cause was isolated for the faster
+top tree, and the figure moves with the top's placement. The first start of
+R12, on commit ``81f0ecf`` with the scan pins of release 1.1, had the top's
+own registers at a mean of 456.5 ps (*Release 1.2: clock gates in the slice*,
+section 5). The insertion and the mean arrival must therefore be taken from
+the release that the SoC integrates.
+
+Revision A1's hand-off SDC files now stand alone in the timer (section 11).
