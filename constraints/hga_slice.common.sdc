@@ -2,16 +2,24 @@
 # hga_slice.common.sdc : slice constraints shared by both modes
 # -----------------------------------------------------------------------------
 
-# Times in ps, capacitances in fF. The mode file sets ::sdc_mode first.
+# Times in ps, capacitances in fF. The mode file sets ::sdc_mode and
+# ::sdc_grade first.
 
 # =============================================================================
 # Clock
 # =============================================================================
 
-if {$::sdc_mode eq "func"} {
-    set core_period 941.2
-} else {
+# Standard grade 1.0625 GHz, fast grade 1.188 GHz
+if {![info exists ::sdc_grade]} {
+    set ::sdc_grade standard
+}
+
+if {$::sdc_mode ne "func"} {
     set core_period 10000.0
+} elseif {$::sdc_grade eq "fast"} {
+    set core_period 841.7
+} else {
+    set core_period 941.2
 }
 
 create_clock -name core_clk -period $core_period [get_ports clk]
@@ -60,11 +68,16 @@ set_load 5.0 [all_outputs]
 
 # The top balances its own registers to the slice registers (about 210 ps to
 # the slice pin and 290 ps inside), so both ends of a boundary path take the
-# same edge and share 941.2 - 28 = 913 ps. The top's side crosses up to about
-# 450 um of channel and M7 from the edge strips and the north units, and takes
-# 600 ps. The slice keeps 313 ps for a port buffer, a short wire and the flop,
-# since its inputs are registered on entry and its outputs come from flops.
-set boundary_delay 600
+# same edge and share the period less 28 ps. The slice keeps 313 ps for a
+# port buffer, a short wire and the flop at either grade, since its inputs
+# are registered on entry and its outputs come from flops. The top's side
+# crosses up to about 450 um of channel and M7 from the edge strips and the
+# north units, and takes the rest: 600 ps of 941.2, 500 ps of 841.7.
+if {$::sdc_grade eq "fast"} {
+    set boundary_delay 500
+} else {
+    set boundary_delay 600
+}
 
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]

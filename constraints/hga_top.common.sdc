@@ -2,16 +2,24 @@
 # hga_top.common.sdc : top constraints shared by both modes
 # -----------------------------------------------------------------------------
 
-# Times in ps, capacitances in fF. The mode file sets ::sdc_mode first.
+# Times in ps, capacitances in fF. The mode file sets ::sdc_mode and
+# ::sdc_grade first.
 
 # =============================================================================
 # Clocks
 # =============================================================================
 
-if {$::sdc_mode eq "func"} {
-    set core_period 941.2
-} else {
+# Standard grade 1.0625 GHz, fast grade 1.188 GHz
+if {![info exists ::sdc_grade]} {
+    set ::sdc_grade standard
+}
+
+if {$::sdc_mode ne "func"} {
     set core_period 10000.0
+} elseif {$::sdc_grade eq "fast"} {
+    set core_period 841.7
+} else {
+    set core_period 941.2
 }
 
 create_clock -name core_clk -period $core_period [get_ports clk]
@@ -112,8 +120,14 @@ set_output_delay {*}$register_edge -min 0               [get_ports {cfg_ack cfg_
 # Level request and acknowledge cross through two-flop synchronizers, with
 # address and data held stable while they cross, so each crossing needs only a
 # bound of one core period and no hold check
-set_max_delay 940 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_max_delay 940 -ignore_clock_latency -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+if {$::sdc_grade eq "fast"} {
+    set crossing_bound 840
+} else {
+    set crossing_bound 940
+}
+
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk]  -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk]  -to [get_clocks core_clk]
 
@@ -123,7 +137,7 @@ set_false_path -hold -from [get_clocks reg_clk]  -to [get_clocks core_clk]
 # bound.
 set_input_delay 0 -clock core_clk [get_ports rst_n]
 set_input_delay 0 -clock reg_clk  [get_ports reg_rst_n]
-set_max_delay 940 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # =============================================================================

@@ -1,6 +1,6 @@
 --- a/constraints/hga_top.common.sdc
 +++ b/constraints/hga_top.common.sdc
-@@ -55,16 +55,19 @@
+@@ -63,16 +63,19 @@
  # Port budgets
  # =============================================================================
  
@@ -23,7 +23,7 @@
      set north_delay       2500
      set register_delay    2500
  }
-@@ -85,11 +88,11 @@
+@@ -93,11 +96,11 @@
  set_output_delay {*}$core_edge -max $false_color_delay [get_ports {fc_valid fc_data}]
  set_output_delay {*}$core_edge -min 0                  [get_ports {fc_valid fc_data}]
  

@@ -29,11 +29,13 @@ name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 lib   = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakeregfile_128x64.lib", fast = "build/kit/fakeregfile_128x64.lib" }
 
+# The slice counts at its own run of the same grade and revision
 [[macro]]
-name = "hga_slice"
-lef  = "build/hga_slice/views/hga_slice.lef"
-gds  = "build/hga_slice/final.gds"
-lib  = { slow = "build/hga_slice/views/hga_slice_ss.lib", typical = "build/hga_slice/views/hga_slice_tt.lib", fast = "build/hga_slice/views/hga_slice_ff.lib" }
+name   = "hga_slice"
+lef    = "build/hga_slice/views/hga_slice.lef"
+gds    = "build/hga_slice/final.gds"
+lib    = { slow = "build/hga_slice/views/hga_slice_ss.lib", typical = "build/hga_slice/views/hga_slice_tt.lib", fast = "build/hga_slice/views/hga_slice_ff.lib" }
+report = "build/signoff/hga_slice/report.json"
 
 # Budgets that the specification leaves to the block: scan ports in
 # functional mode, and every functional port while scan shifts
