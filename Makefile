@@ -47,8 +47,8 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* 
 # =============================================================================
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-SLICE_SDC := $(wildcard constraints/hga_slice.*.sdc)
-TOP_SDC   := $(wildcard constraints/hga_top.*.sdc)
+SLICE_SDC := $(wildcard constraints/hga_slice.*.sdc constraints/hga_slice_*.sdc)
+TOP_SDC   := $(wildcard constraints/hga_top.*.sdc constraints/hga_top_*.sdc)
 
 SLICE_PARAMETERS := $(if $(NUM_SEGMENTS),NUM_SEGMENTS=$(NUM_SEGMENTS))
 
@@ -94,20 +94,20 @@ SYNTH_COMMON := $(RTL_FILES) $(SYNTHESIS_SCRIPTS) /opt/signoff/sdc.tcl $(SS_LIBS
 SLICE_CLOCK_GATING ?= ICGx1_ASAP7_75t_R 8:32
 
 $(SLICE_DIR)/synth.inputs: $(SYNTH_COMMON) $(SLICE_SDC) FORCE
-	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_PARAMETERS) $(SYNTH_DONT_USE) $(SLICE_CLOCK_GATING))
+	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_PARAMETERS) $(SYNTH_DONT_USE) $(SLICE_CLOCK_GATING) $(SLICE_FUNC_SDC))
 
 $(SLICE_DIR)/synth.v: $(SLICE_DIR)/synth.inputs
-	$(call synthesize,hga_slice,$(SLICE_DIR),constraints/hga_slice.func.sdc,$(SLICE_PARAMETERS),,,$(SLICE_CLOCK_GATING))
+	$(call synthesize,hga_slice,$(SLICE_DIR),$(SLICE_FUNC_SDC),$(SLICE_PARAMETERS),,,$(SLICE_CLOCK_GATING))
 
 # The top takes the slice as a hardened block, timed by its view once the
 # slice has one
 SLICE_VIEW ?=
 
 $(TOP_DIR)/synth.inputs: $(SYNTH_COMMON) $(TOP_SDC) $(SLICE_VIEW) FORCE
-	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_VIEW) $(SYNTH_DONT_USE))
+	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_VIEW) $(SYNTH_DONT_USE) $(TOP_FUNC_SDC))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
-	$(call synthesize,hga_top,$(TOP_DIR),constraints/hga_top.func.sdc,,hga_slice,$(SLICE_VIEW))
+	$(call synthesize,hga_top,$(TOP_DIR),$(TOP_FUNC_SDC),,hga_slice,$(SLICE_VIEW))
 
 .PHONY: synth synth-slice synth-top
 synth: synth-slice synth-top

@@ -35,7 +35,7 @@ $(A1_DIR)/synth.inputs: $(A1_RTL_FILES) $(SYNTHESIS_SCRIPTS) /opt/signoff/sdc.tc
 
 $(A1_DIR)/synth.v: RTL_FILES = $(A1_RTL_FILES)
 $(A1_DIR)/synth.v: $(A1_DIR)/synth.inputs
-	$(call synthesize,hga_slice,$(A1_DIR),constraints/hga_slice.func.sdc,$(SLICE_PARAMETERS),,,$(SLICE_CLOCK_GATING))
+	$(call synthesize,hga_slice,$(A1_DIR),$(SLICE_FUNC_SDC),$(SLICE_PARAMETERS),,,$(SLICE_CLOCK_GATING))
 
 # =============================================================================
 # ECO on the routed slice

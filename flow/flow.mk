@@ -7,10 +7,12 @@
 
 LAYOUT_COMMON := flow/common/setup.tcl flow/common/report.tcl
 
-# Functional constraints, and the slice's without port drivers for its views
-SLICE_FUNC_SDC ?= constraints/hga_slice.func.sdc
+# One layout serves both grades, so synthesis and every repair take the fast
+# grade's functional constraints. The slice's views come from its constraints
+# without port drivers.
+SLICE_FUNC_SDC ?= constraints/hga_slice_fast.func.sdc
 SLICE_VIEW_SDC ?= constraints/hga_slice.common.sdc
-TOP_FUNC_SDC   ?= constraints/hga_top.func.sdc
+TOP_FUNC_SDC   ?= constraints/hga_top_fast.func.sdc
 
 # $(call layout_stage,FOLDER,ENVIRONMENT,SCRIPT,LOG)
 define layout_stage

@@ -13,7 +13,7 @@ $(SLICE_UNITS_DIR)/synth.inputs: $(RTL_FILES) $(HIERARCHY_SCRIPTS) $(SS_LIBS) $(
 	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_PARAMETERS) $(SYNTH_DONT_USE))
 
 $(SLICE_DIR)/cells_by_unit.rpt: $(SLICE_UNITS_DIR)/synth.inputs
-	$(call synthesize_hierarchy,hga_slice,$(SLICE_UNITS_DIR),constraints/hga_slice.func.sdc,$(SLICE_PARAMETERS),,)
+	$(call synthesize_hierarchy,hga_slice,$(SLICE_UNITS_DIR),$(SLICE_FUNC_SDC),$(SLICE_PARAMETERS),,)
 	cp $(SLICE_UNITS_DIR)/cells_by_unit.rpt $@
 
 # The slice is a black box here, as in the top's own synthesis
@@ -21,7 +21,7 @@ $(TOP_UNITS_DIR)/synth.inputs: $(RTL_FILES) $(HIERARCHY_SCRIPTS) $(SS_LIBS) $(SR
 	$(call stamp_inputs,$(SYNTHESIS_VERSION) $(SLICE_VIEW) $(SYNTH_DONT_USE))
 
 $(TOP_DIR)/cells_by_unit.rpt: $(TOP_UNITS_DIR)/synth.inputs
-	$(call synthesize_hierarchy,hga_top,$(TOP_UNITS_DIR),constraints/hga_top.func.sdc,,hga_slice,$(SLICE_VIEW))
+	$(call synthesize_hierarchy,hga_top,$(TOP_UNITS_DIR),$(TOP_FUNC_SDC),,hga_slice,$(SLICE_VIEW))
 	cp $(TOP_UNITS_DIR)/cells_by_unit.rpt $@
 
 .PHONY: cells-by-unit

@@ -37,7 +37,13 @@ set sdc_dir constraints
 if {[info exists ::env(TOP_SDC_DIR)] && $::env(TOP_SDC_DIR) ne ""} {
     set sdc_dir $::env(TOP_SDC_DIR)
 }
-read_sdc $sdc_dir/hga_top.$mode.sdc
+# The fast grade has functional constraints of its own. Scan shift runs at
+# 100 MHz at either grade.
+set sdc_file $sdc_dir/hga_top.$mode.sdc
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast" && $mode eq "func"} {
+    set sdc_file $sdc_dir/hga_top_fast.$mode.sdc
+}
+read_sdc $sdc_file
 
 # The SRAMs sit inside the slices, whose own constraints give their typical
 # view its 10% derate. The top's constraints have no SRAM, so the derate is
