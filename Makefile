@@ -204,6 +204,7 @@ include flow/power.mk
 include flow/proofs.mk
 include flow/revision_a1.mk
 include flow/backend_a1.mk
+include flow/paths.mk
 
 # Views of every revision for chip integration: GDS, LEF, Liberty of the
 # slice at each corner, netlists, SPEF for each corner and SDC for each mode.
