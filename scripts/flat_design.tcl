@@ -37,11 +37,26 @@ set sdc_dir constraints
 if {[info exists ::env(TOP_SDC_DIR)] && $::env(TOP_SDC_DIR) ne ""} {
     set sdc_dir $::env(TOP_SDC_DIR)
 }
-# The fast grade has functional constraints of its own. Scan shift runs at
-# 100 MHz at either grade.
+# The fast grade has constraints of its own in both modes: its period in
+# func, and its crossing bound in shift as well
 set sdc_file $sdc_dir/hga_top.$mode.sdc
-if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast" && $mode eq "func"} {
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "fast"} {
     set sdc_file $sdc_dir/hga_top_fast.$mode.sdc
+}
+
+# Parasitics are read on both sides of the constraints, as sign-off reads
+# them. The port budgets' reference register is chosen by its clock arrival
+# when the constraints are read, and without wires the choice fell 42 ps
+# from sign-off's at the top.
+proc read_parasitics {corner} {
+    read_spef [string map [list @CORNER@ $corner] $::env(TOP_SPEF)]
+    for {set index 0} {$index < 8} {incr index} {
+        read_spef -path u_slice_$index [string map [list @CORNER@ $corner] $::env(SLICE_SPEF)]
+    }
+}
+
+if {$parasitics} {
+    read_parasitics $corner
 }
 read_sdc $sdc_file
 
@@ -63,10 +78,7 @@ if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
 # Read after the constraints, since a load set later is timed wrongly until
 # the parasitics are read again
 if {$parasitics} {
-    read_spef [string map [list @CORNER@ $corner] $::env(TOP_SPEF)]
-    for {set index 0} {$index < 8} {incr index} {
-        read_spef -path u_slice_$index [string map [list @CORNER@ $corner] $::env(SLICE_SPEF)]
-    }
+    read_parasitics $corner
     set wires "extracted parasitics"
 } else {
     set wires "no wire parasitics"

@@ -42,7 +42,7 @@ sdc  = ["constraints/hga_slice_fast.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/hga_slice.shift.sdc"]
+sdc  = ["constraints/hga_slice_fast.shift.sdc"]
 
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -15,7 +15,7 @@ sdc  = ["constraints/hga_top_fast.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/hga_top.shift.sdc"]
+sdc  = ["constraints/hga_top_fast.shift.sdc"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
