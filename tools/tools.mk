@@ -37,7 +37,7 @@ define synthesize
 	    $(foreach cell,$(SYNTH_DONT_USE),-dont_use '$(cell)') \
 	    $(addprefix -param ,$(4)) $(addprefix -blackbox ,$(5)) \
 	    $(if $(7),-clock_gate $(word 1,$(7)) -gate_bits $(word 2,$(7))) \
-	    -threads $(THREADS) -- $(RTL_FILES) > $(2)/synth.log 2>&1 \
+	    -threads $(LAYOUT_THREADS) -- $(RTL_FILES) > $(2)/synth.log 2>&1 \
 	    || { tail -n 20 $(2)/synth.log; exit 1; }
 	@grep -h '\[FLOW-040\]' $(2)/synth.log
 endef
@@ -52,7 +52,7 @@ define synthesize_hierarchy
 	    $(addprefix -lib ,$(SS_LIBS) $(6) $(SRAM_LIB)) \
 	    $(foreach cell,$(SYNTH_DONT_USE),-dont_use '$(cell)') \
 	    $(addprefix -param ,$(4)) $(addprefix -blackbox ,$(5)) \
-	    -threads $(THREADS) -- $(RTL_FILES) > $(2)/synth.log 2>&1 \
+	    -threads $(LAYOUT_THREADS) -- $(RTL_FILES) > $(2)/synth.log 2>&1 \
 	    || { tail -n 20 $(2)/synth.log; exit 1; }
 	@grep -h '\[FLOW-040\]' $(2)/synth.log
 endef
@@ -90,7 +90,7 @@ endef
 # Layout and simulation
 # =============================================================================
 
-LAYOUT_RUN    = nice $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS)
+LAYOUT_RUN    = nice $(LAYPNR) -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 SIMULATOR_RUN = $(POPPY) sim
 
 # Older names, kept while scripts move to the ones above
