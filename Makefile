@@ -6,6 +6,10 @@ BUILD        ?= build
 THREADS      ?= 4
 NUM_SEGMENTS ?=
 
+# Synthesis and layout repeat exactly only at one thread count, so theirs is
+# fixed whatever THREADS the other steps take
+LAYOUT_THREADS := 8
+
 SLICE_DIR := $(BUILD)/hga_slice
 TOP_DIR   := $(BUILD)/hga_top
 KIT_DIR   := $(BUILD)/kit

@@ -12,7 +12,7 @@ ECO_SDC       := $(addprefix $(ECO_SDC_DIR)/,$(notdir $(TOP_SDC)))
 ECO_FUNC_SDC  := $(ECO_SDC_DIR)/hga_top.func.sdc
 ECO_SHIFT_SDC := $(ECO_SDC_DIR)/hga_top.shift.sdc
 
-ECO_ENV := NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow/hga_top \
+ECO_ENV := NUM_CORES=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow/hga_top \
            RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(ECO_DIR)/reports \
            ECO_BASE_DB=$(TOP_DIR)/routed.odb \
            SDC_FILE=$(ECO_FUNC_SDC) SHIFT_SDC_FILE=$(ECO_SHIFT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \

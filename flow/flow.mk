@@ -25,7 +25,7 @@ endef
 # =============================================================================
 
 SLICE_FLOW := flow/hga_slice/setup.tcl $(LAYOUT_COMMON)
-SLICE_ENV  := NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow/hga_slice \
+SLICE_ENV  := NUM_CORES=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow/hga_slice \
               RESULTS_DIR=$(SLICE_DIR) REPORTS_DIR=$(SLICE_DIR)/reports \
               SYNTH_NETLIST_FILES=$(SLICE_DIR)/synth.v \
               SDC_FILE=$(SLICE_FUNC_SDC) \
@@ -73,7 +73,7 @@ views-slice:     $(SLICE_DIR)/hga_slice.lef
 # =============================================================================
 
 TOP_FLOW := flow/hga_top/setup.tcl $(LAYOUT_COMMON)
-TOP_ENV  := NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow/hga_top \
+TOP_ENV  := NUM_CORES=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow/hga_top \
             RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports \
             SYNTH_NETLIST_FILES=$(TOP_DIR)/synth.v \
             SDC_FILE=$(TOP_FUNC_SDC) \
