@@ -52,8 +52,8 @@ cells-by-kind: $(SLICE_DIR)/cells_by_kind.rpt $(TOP_DIR)/cells_by_kind.rpt
 
 # The farthest placement row point and logic cell from a spare cluster, on
 # the placed DEF of each level. Either level fails when a logic cell lies
-# beyond the reach of a one-cycle fix.
-SPARE_REACH_UM := 65
+# beyond the reach of a one-cycle fix at the fast grade's period.
+SPARE_REACH_UM := 57
 SPARE_TOP_ARGS  = --def $(TOP_DIR)/placed.def --partition hga_slice \
                   $(addprefix --lef ,$(LEF_FILES) $(SLICE_DIR)/views/hga_slice.lef)
 

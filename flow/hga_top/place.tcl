@@ -54,33 +54,33 @@ detailed_placement
 # The top's own logic lies along the edge strips and the horizontal channel,
 # unevenly: the north strip holds half of it, the south strip carries the
 # repeaters of the southern row's streams, and the east and west strips hold
-# most of their cells near the corners. The clusters go where that logic is,
-# by a farthest-point choice over the top's own cells: the first at the cell
-# nearest their centroid, each next one at the cell farthest from every
-# cluster so far, until none is farther than the set distance. Distances
-# run along x and y, as a fix's wires do.
-set logic_points {}
-set sum_x 0
-set sum_y 0
+# most of their cells near the corners. The clusters go where that logic is.
+# The first stands at the cell nearest the centroid of the top's own cells.
+# Each next one must cover the cell farthest from every cluster so far: every
+# fourth cell within the set distance of it is tried, and the one that
+# brings the most uncovered cells within that distance is taken. That needs
+# about a tenth fewer clusters than a cluster at the farthest cell itself.
+# Distances run along x and y, as a fix's wires do.
+set logic_xs {}
+set logic_ys {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] eq $tap_master} {
         continue
     }
     set box [$inst getBBox]
-    lappend logic_points [list [$box xCenter] [$box yCenter]]
-    incr sum_x [$box xCenter]
-    incr sum_y [$box yCenter]
+    lappend logic_xs [$box xCenter]
+    lappend logic_ys [$box yCenter]
 }
-set centre_x [expr {$sum_x / [llength $logic_points]}]
-set centre_y [expr {$sum_y / [llength $logic_points]}]
+set centre_x [expr {[tcl::mathop::+ {*}$logic_xs] / [llength $logic_xs]}]
+set centre_y [expr {[tcl::mathop::+ {*}$logic_ys] / [llength $logic_ys]}]
 
 set first {}
 set first_distance {}
-foreach point $logic_points {
-    set distance [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]
+foreach x $logic_xs y $logic_ys {
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     if {$first eq {} || $distance < $first_distance} {
-        set first $point
+        set first [list $x $y]
         set first_distance $distance
     }
 }
@@ -88,8 +88,8 @@ foreach point $logic_points {
 set dbu [$block getDefUnits]
 set point_distance [expr {$spare_point_distance * $dbu}]
 set chosen [list $first]
-set nearest [lmap point $logic_points {
-    expr {abs([lindex $point 0] - [lindex $first 0]) + abs([lindex $point 1] - [lindex $first 1])}
+set nearest [lmap x $logic_xs y $logic_ys {
+    expr {abs($x - [lindex $first 0]) + abs($y - [lindex $first 1])}
 }]
 while 1 {
     set far_index 0
@@ -109,10 +109,43 @@ while 1 {
         error "[llength $chosen] spare clusters leave a top cell\
             [format %.1f [expr {$far_distance / double($dbu)}]] um from the nearest, over $spare_point_distance um"
     }
-    set next [lindex $logic_points $far_index]
+
+    # Candidates within reach of the farthest cell, and the uncovered cells
+    # that one of them could reach
+    set far_x [lindex $logic_xs $far_index]
+    set far_y [lindex $logic_ys $far_index]
+    set candidates [list [list $far_x $far_y]]
+    set open_xs {}
+    set open_ys {}
+    set count 0
+    foreach x $logic_xs y $logic_ys distance $nearest {
+        set from_far [expr {abs($x - $far_x) + abs($y - $far_y)}]
+        if {$from_far <= $point_distance && [incr count] % 4 == 0} {
+            lappend candidates [list $x $y]
+        }
+        if {$distance > $point_distance && $from_far <= 2 * $point_distance} {
+            lappend open_xs $x
+            lappend open_ys $y
+        }
+    }
+    set best_gain -1
+    foreach candidate $candidates {
+        lassign $candidate candidate_x candidate_y
+        set gain 0
+        foreach x $open_xs y $open_ys {
+            if {abs($x - $candidate_x) + abs($y - $candidate_y) <= $point_distance} {
+                incr gain
+            }
+        }
+        if {$gain > $best_gain} {
+            set best_gain $gain
+            set next $candidate
+        }
+    }
     lappend chosen $next
-    set nearest [lmap point $logic_points distance $nearest {
-        expr {min($distance, abs([lindex $point 0] - [lindex $next 0]) + abs([lindex $point 1] - [lindex $next 1]))}
+    lassign $next next_x next_y
+    set nearest [lmap x $logic_xs y $logic_ys distance $nearest {
+        expr {min($distance, abs($x - $next_x) + abs($y - $next_y))}
     }]
 }
 puts "spare clusters: [llength $chosen], every top cell within\

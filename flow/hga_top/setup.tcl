@@ -32,13 +32,13 @@ set place_density 0.55
 
 # Clusters of five cells in four mixes that take turns, so that any four
 # consecutive clusters hold the slice's mix of logic cells. Clusters are added
-# until every top logic cell lies within 60 um of a cluster point, counted
-# along x and y as a wire runs. That leaves 5 um of the 65 um reach for the
-# move to a free window and the spread of the cluster. The limit of 40
-# clusters (200 cells, 1.4% of the top) stops a placement that would need
-# more. A cluster goes to the nearest rows within 8 um of its point that are
-# at most 40% full, or else to the emptiest.
-set spare_point_distance 60.0
+# until every top logic cell lies within 52 um of a cluster point, counted
+# along x and y as a wire runs. That leaves 5 um of the 57 um reach of the
+# fast grade for the move to a free window and the spread of the cluster.
+# The limit of 40 clusters (200 cells, 1.5% of the top) stops a placement
+# that would need more. A cluster goes to the nearest rows within 8 um of
+# its point that are at most 40% full, or else to the emptiest.
+set spare_point_distance 52.0
 set spare_cluster_limit  40
 set spare_mixes {
     {INVx1 1 NAND2x1 1 NOR2x1 1 AOI21x1 1}
