@@ -41,7 +41,7 @@ $(A1_DIR)/synth.v: $(A1_DIR)/synth.inputs
 # ECO on the routed slice
 # =============================================================================
 
-A1_ENV := NUM_CORES=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow/hga_slice \
+A1_ENV := NUM_CORES=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow/hga_slice \
           RESULTS_DIR=$(A1_DIR) REPORTS_DIR=$(A1_DIR)/reports \
           ECO_BASE_DB=$(SLICE_DIR)/final.odb \
           SDC_FILE=$(SLICE_FUNC_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC) \
@@ -159,16 +159,22 @@ check-a1-abstract: $(A1_VIEWS)/hga_slice.lef $(SLICE_VIEWS)/hga_slice.lef
 A1_HANDOFF := $(BUILD)/handoff/hga_slice_a1
 A1_TOP_HANDOFF := $(BUILD)/handoff/hga_top_a1
 
-$(A1_HANDOFF)/SHA256SUMS: $(A1_FINAL_FILES) $(A1_DIR)/final.gds $(A1_VIEW_FILES)
+# Each grade's constraints, written as the base slice's are
+A1_HANDOFF_SDC := $(foreach name,$(HANDOFF_SDC_NAMES),$(A1_DIR)/sdc/$(name).sdc)
+
+$(A1_HANDOFF_SDC): $(A1_DIR)/sdc/%.sdc: constraints/%.sdc $(A1_DIR)/final.odb $(SRAM_RUN_LIB) \
+        scripts/handoff/write_sdc.tcl $(SLICE_FLOW) $(SLICE_SDC)
+	$(call layout_stage,$(A1_DIR)/sdc,$(SLICE_ENV) RESULTS_DIR=$(A1_DIR) REPORTS_DIR=$(A1_DIR)/reports \
+	    CORNERS="ss tt ff" SDC_FILE=$< SDC_OUT=$@,scripts/handoff/write_sdc.tcl,$*)
+
+$(A1_HANDOFF)/SHA256SUMS: $(A1_FINAL_FILES) $(A1_DIR)/final.gds $(A1_VIEW_FILES) $(A1_HANDOFF_SDC)
 	@rm -rf $(A1_HANDOFF)
 	@mkdir -p $(A1_HANDOFF)
 	cp $(A1_DIR)/final.gds $(A1_HANDOFF)/hga_slice.gds
 	cp $(A1_DIR)/final.v   $(A1_HANDOFF)/hga_slice.v
 	for corner in $(HANDOFF_CORNERS); do cp $(A1_DIR)/final.spef $(A1_HANDOFF)/hga_slice_$$corner.spef; done
-	cp $(A1_VIEW_FILES) $(A1_HANDOFF)/
-	cp $(A1_DIR)/final.func.sdc  $(A1_HANDOFF)/hga_slice.func.sdc
-	cp $(A1_DIR)/final.shift.sdc $(A1_HANDOFF)/hga_slice.shift.sdc
-	cd $(A1_HANDOFF) && sha256sum $(sort $(notdir $(A1_VIEW_FILES))) hga_slice.func.sdc hga_slice.shift.sdc \
+	cp $(A1_VIEW_FILES) $(A1_HANDOFF_SDC) $(A1_HANDOFF)/
+	cd $(A1_HANDOFF) && sha256sum $(sort $(notdir $(A1_VIEW_FILES) $(A1_HANDOFF_SDC))) \
 	    hga_slice.gds hga_slice.v hga_slice_*.spef > SHA256SUMS
 
 $(A1_TOP_HANDOFF)/SHA256SUMS: $(A1_TOP_DIR)/final.gds $(A1_TOP_DIR)/final.v
@@ -210,27 +216,37 @@ image-slice-a1:   $(A1_DIR)/final.png $(A1_DIR)/eco.png
 # Hand-off constraints, each read alone
 # =============================================================================
 
-# Every hand-off SDC of the base slice and of A1's slice is read alone in the
-# timer, on its own netlist, and must carry the mode's case analysis and the
-# derates. The bad input is the A1 functional SDC without its case analysis.
-HANDOFF_SDC_CHECKS := $(foreach level,hga_slice hga_slice_a1,$(foreach mode,func shift,$(level).$(mode)))
+# Every hand-off SDC of the base slice and of A1's slice, of each grade and
+# mode, is read alone in the timer on its own netlist. It must carry the
+# mode's case analysis, the derates and its grade's period. The bad input is
+# A1's functional SDC without its case analysis.
+HANDOFF_PERIOD_hga_slice.func       := 941.2000
+HANDOFF_PERIOD_hga_slice_fast.func  := 841.7000
+HANDOFF_PERIOD_hga_slice.shift      := 10000.0000
+HANDOFF_PERIOD_hga_slice_fast.shift := 10000.0000
+
+HANDOFF_SDC_CHECKS := $(foreach level,hga_slice hga_slice_a1,$(foreach name,$(HANDOFF_SDC_NAMES), \
+                          $(level)/$(name).sdc:$(HANDOFF_PERIOD_$(name))))
 HANDOFF_SDC_ENV     = LIBS="$(SS_LIBS) $(SRAM_RUN_LIB)" TOP=hga_slice
 
 .PHONY: check-handoff-sdc check-handoff-sdc-bad
-check-handoff-sdc: $(SLICE_DIR)/final.v $(SLICE_DIR)/final.func.sdc $(A1_FINAL_FILES) $(SRAM_RUN_LIB)
+check-handoff-sdc: $(SLICE_HANDOFF)/SHA256SUMS $(A1_HANDOFF)/SHA256SUMS $(SRAM_RUN_LIB)
 	@mkdir -p $(BUILD)/handoff_sdc
-	for check in $(HANDOFF_SDC_CHECKS); do \
-	    level=$${check%.*}; mode=$${check#*.}; \
-	    $(HANDOFF_SDC_ENV) NETLIST=$(BUILD)/$$level/final.v SDC=$(BUILD)/$$level/final.$$mode.sdc \
-	        $(LAYOUT_RUN) scripts/handoff/read_sdc_alone.tcl > $(BUILD)/handoff_sdc/$$check.log 2>&1; \
-	    grep -h '^PASS\|^FAIL' $(BUILD)/handoff_sdc/$$check.log || { tail -n 5 $(BUILD)/handoff_sdc/$$check.log; exit 1; }; \
-	    grep -q '^PASS' $(BUILD)/handoff_sdc/$$check.log || exit 1; \
-	done
+	@status=0; for item in $(HANDOFF_SDC_CHECKS); do \
+	    check=$${item%:*}; period=$${item##*:}; level=$${check%/*}; file=$${check#*/}; \
+	    log=$(BUILD)/handoff_sdc/$$level.$${file%.sdc}.log; \
+	    $(HANDOFF_SDC_ENV) NETLIST=$(BUILD)/handoff/$$level/hga_slice.v SDC=$(BUILD)/handoff/$$check \
+	        $(LAYOUT_RUN) scripts/handoff/read_sdc_alone.tcl > $$log 2>&1; \
+	    grep -h '^PASS\|^FAIL' $$log || { tail -n 5 $$log; status=1; continue; }; \
+	    grep -q '^PASS' $$log || { status=1; continue; }; \
+	    if ! grep -q "^create_clock -name core_clk -period $$period " $(BUILD)/handoff/$$check; then \
+	        echo "FAIL $(BUILD)/handoff/$$check: core_clk is not created at $$period ps"; status=1; fi; \
+	done; exit $$status
 
-check-handoff-sdc-bad: $(A1_FINAL_FILES) $(SRAM_RUN_LIB)
+check-handoff-sdc-bad: $(A1_HANDOFF)/SHA256SUMS $(SRAM_RUN_LIB)
 	@mkdir -p $(BUILD)/handoff_sdc
-	grep -v '^set_case_analysis' $(A1_DIR)/final.func.sdc > $(BUILD)/handoff_sdc/no_case.func.sdc
-	if $(HANDOFF_SDC_ENV) NETLIST=$(A1_DIR)/final.v SDC=$(BUILD)/handoff_sdc/no_case.func.sdc \
+	grep -v '^set_case_analysis' $(A1_HANDOFF)/hga_slice.func.sdc > $(BUILD)/handoff_sdc/no_case.func.sdc
+	if $(HANDOFF_SDC_ENV) NETLIST=$(A1_HANDOFF)/hga_slice.v SDC=$(BUILD)/handoff_sdc/no_case.func.sdc \
 	        $(LAYOUT_RUN) scripts/handoff/read_sdc_alone.tcl > $(BUILD)/handoff_sdc/bad.log 2>&1; then \
 	    echo "the SDC without case analysis passed"; exit 1; \
 	fi

@@ -91,10 +91,20 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/hga_slice.lef $(foreach corner,ss tt ff,$(SLI
 # extraction under the corner's name
 HANDOFF_CORNERS := ss tt ff
 
-# The constraints are those that the router wrote after the tree, one file
-# a mode, which need no helper of the sign-off command
+# Constraints of each grade and mode, written from the final database in a
+# session of their own, so that they stand alone: the source files read a
+# helper of the sign-off command. The session loads the final stage's three
+# corners, since the reference register of the port budgets follows them.
+# Each file takes its source's name.
+HANDOFF_SDC_NAMES := hga_slice.func hga_slice.shift hga_slice_fast.func hga_slice_fast.shift
+SLICE_HANDOFF_SDC := $(foreach name,$(HANDOFF_SDC_NAMES),$(SLICE_DIR)/sdc/$(name).sdc)
+
+$(SLICE_HANDOFF_SDC): $(SLICE_DIR)/sdc/%.sdc: constraints/%.sdc $(SLICE_DIR)/final.odb $(SRAM_RUN_LIB) \
+        scripts/handoff/write_sdc.tcl $(SLICE_FLOW) $(SLICE_SDC)
+	$(call layout_stage,$(SLICE_DIR)/sdc,$(SLICE_ENV) CORNERS="ss tt ff" SDC_FILE=$< SDC_OUT=$@,scripts/handoff/write_sdc.tcl,$*)
+
 SLICE_HANDOFF_FILES := $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_VIEW_FILES) \
-                       $(SLICE_DIR)/final.func.sdc $(SLICE_DIR)/final.shift.sdc
+                       $(SLICE_HANDOFF_SDC)
 
 $(SLICE_HANDOFF)/SHA256SUMS: $(SLICE_HANDOFF_FILES)
 	@rm -rf $(SLICE_HANDOFF)
@@ -102,10 +112,8 @@ $(SLICE_HANDOFF)/SHA256SUMS: $(SLICE_HANDOFF_FILES)
 	cp $(SLICE_DIR)/final.gds  $(SLICE_HANDOFF)/hga_slice.gds
 	cp $(SLICE_DIR)/final.v    $(SLICE_HANDOFF)/hga_slice.v
 	for corner in $(HANDOFF_CORNERS); do cp $(SLICE_DIR)/final.spef $(SLICE_HANDOFF)/hga_slice_$$corner.spef; done
-	cp $(SLICE_VIEW_FILES) $(SLICE_HANDOFF)/
-	cp $(SLICE_DIR)/final.func.sdc  $(SLICE_HANDOFF)/hga_slice.func.sdc
-	cp $(SLICE_DIR)/final.shift.sdc $(SLICE_HANDOFF)/hga_slice.shift.sdc
-	cd $(SLICE_HANDOFF) && sha256sum $(sort $(notdir $(SLICE_VIEW_FILES))) hga_slice.func.sdc hga_slice.shift.sdc \
+	cp $(SLICE_VIEW_FILES) $(SLICE_HANDOFF_SDC) $(SLICE_HANDOFF)/
+	cd $(SLICE_HANDOFF) && sha256sum $(sort $(notdir $(SLICE_VIEW_FILES) $(SLICE_HANDOFF_SDC))) \
 	    hga_slice.gds hga_slice.v hga_slice_*.spef > SHA256SUMS
 
 # =============================================================================

@@ -3,11 +3,18 @@
 # -----------------------------------------------------------------------------
 
 # The run takes the A1 testbench from the patched copy. a1-bench runs it on the
-# A1 RTL, and a1-bench-base on the frozen RTL, where it must fail.
+# A1 RTL, and a1-bench-base on the frozen RTL, where it must fail. A1_GRADE
+# sets the core period, and each grade's runs have folders of their own.
+A1_GRADE           ?= standard
+A1_PERIOD_standard := 0.9412
+A1_PERIOD_fast     := 0.8417
+A1_RUNS            := $(if $(filter fast,$(A1_GRADE)),_fast)
+$(if $(A1_PERIOD_$(A1_GRADE)),,$(error A1_GRADE '$(A1_GRADE)' is neither standard nor fast))
+
 A1_BENCH_RTL   ?= $(A1_SRC)
-A1_BENCH_DIR   ?= $(A1_DIR)/bench
+A1_BENCH_DIR   ?= $(A1_DIR)/bench$(A1_RUNS)
 A1_BENCH_TEST  := a1_overlay
-A1_PLUSARGS    := +test=$(A1_BENCH_TEST) +period_ns=0.9412
+A1_PLUSARGS    := +test=$(A1_BENCH_TEST) +period_ns=$(A1_PERIOD_$(A1_GRADE))
 A1_BENCH_FILES := rtl/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
                   tb/hga_tb_pkg.sv tb/hga_scoreboard.sv tb/hga_tb.sv
 
@@ -28,7 +35,7 @@ a1-bench: $(A1_SRC)/patched
 # must fail, and every error that it prints must be a false-color mismatch.
 comma       := ,
 A1_MISMATCH := ^ERROR cycle [0-9]*: slice [0-9]* fc_data [0-9a-f]*$(comma) expected
-A1_BASE_DIR := $(A1_DIR)/bench_base
+A1_BASE_DIR := $(A1_DIR)/bench_base$(A1_RUNS)
 
 a1-bench-base: $(A1_SRC)/patched
 	@mkdir -p $(A1_BASE_DIR)
@@ -44,7 +51,7 @@ a1-bench-base: $(A1_SRC)/patched
 
 # The same run with every slice taken from the routed A1 netlist, from X,
 # with the kit's cell models at zero delay. The rest of the block is RTL.
-A1_NETLIST_DIR  := $(A1_DIR)/bench_netlist
+A1_NETLIST_DIR  := $(A1_DIR)/bench_netlist$(A1_RUNS)
 A1_TOP_RTL      := hga_sync_2ff hga_reset_sync hga_reg_frontend hga_reg_responder hga_cfg_broadcast \
                    hga_readout_arbiter hga_metadata hga_pixel_io hga_top
 A1_BENCH_ONLY   := tb/models/ICGx1_ASAP7_75t_R.sv tb/hga_tb_pkg.sv tb/hga_scoreboard.sv tb/hga_tb.sv
@@ -64,7 +71,7 @@ a1-bench-netlist: $(A1_SRC)/patched $(A1_BENCH_NETLIST)
 
 # Bad input: the same run on the routed slice of the base, which must fail
 # with false-color mismatches alone
-A1_NETLIST_BASE_DIR := $(A1_DIR)/bench_netlist_base
+A1_NETLIST_BASE_DIR := $(A1_DIR)/bench_netlist_base$(A1_RUNS)
 
 a1-bench-netlist-base: $(A1_SRC)/patched $(SLICE_DIR)/final.v
 	@mkdir -p $(A1_NETLIST_BASE_DIR)
@@ -74,3 +81,12 @@ a1-bench-netlist-base: $(A1_SRC)/patched $(SLICE_DIR)/final.v
 	    if grep -q '$(A1_MISMATCH)' $(A1_NETLIST_BASE_DIR)/bench.log \
 	        && ! grep '^ERROR cycle' $(A1_NETLIST_BASE_DIR)/bench.log | grep -v -q '$(A1_MISMATCH)'; then exit 1; fi; \
 	    echo "the run did not fail with false-color mismatches alone"; exit 0
+
+# =============================================================================
+# Bad inputs
+# =============================================================================
+
+# Both runs that must fail, at the grade's period
+.PHONY: a1-bench-bad
+a1-bench-bad:
+	$(call run_checks,a1-bench-base a1-bench-netlist-base,fail)

@@ -42,29 +42,57 @@ TOP_SDC_DIR ?= constraints
 FLAT_ENV = LEF_FILES="$(LEF_FILES)" \
            SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
            SLICE_SPEF="$(SLICE_SPEF)" TOP_SPEF="$(TOP_SPEF)" TOP_SDC_DIR=$(TOP_SDC_DIR)
-FLAT_INPUTS = $(SLICE_NETLIST) $(TOP_NETLIST) $(SRAM_RUN_LIB) $(wildcard $(TOP_SDC_DIR)/hga_top.*.sdc) \
-              scripts/flat_design.tcl
+FLAT_INPUTS = $(SLICE_NETLIST) $(TOP_NETLIST) $(SRAM_RUN_LIB) \
+              $(wildcard $(TOP_SDC_DIR)/hga_top.*.sdc $(TOP_SDC_DIR)/hga_top_fast.*.sdc) scripts/flat_design.tcl
 
 flat_part = $(word $(1),$(subst _, ,$*))
 
 # Constraints that a bad case adds
 FLAT_EXTRA_SDC ?=
 
+# Grades timed, and the core period that each one's setup report must show
+GRADES ?= standard fast
+
+PERIOD_standard := 941.2
+PERIOD_fast     := 841.7
+
+# Each grade has its own constraints in both modes, so every session runs at
+# each grade named
 FLAT_SESSIONS := setup_ss_func setup_ss_shift hold_ff_func hold_ff_shift
 
-.PHONY: flat-timing flat-timing-bad $(addprefix flat-,$(FLAT_SESSIONS))
-$(addprefix flat-,$(FLAT_SESSIONS)): flat-%: $(FLAT_INPUTS) scripts/flat_timing.tcl
+flat_prefix_standard := flat-
+flat_prefix_fast     := flat-fast-
+
+FLAT_TARGETS = $(foreach grade,$(filter standard fast,$(GRADES)),$(addprefix $(flat_prefix_$(grade)),$(FLAT_SESSIONS)))
+
+# $(call flat_session,GRADE,NAME) : the session $* at GRADE, with its report
+# and log named NAME
+define flat_session
 	@mkdir -p $(OWN_DIR)
-	@$(FLAT_ENV) CHECK=$(call flat_part,1) CORNER=$(call flat_part,2) MODE=$(call flat_part,3) \
+	@$(FLAT_ENV) GRADE=$(1) CHECK=$(call flat_part,1) CORNER=$(call flat_part,2) MODE=$(call flat_part,3) \
 	    LIBERTY_FILES="$(CORNER_LIBS_$(call flat_part,2)) $(SRAM_RUN_LIB)" \
-	    REPORT=$(OWN_DIR)/flat_$*.rpt EXTRA_SDC=$(FLAT_EXTRA_SDC) \
-	    $(LAYOUT_RUN) scripts/flat_timing.tcl > $(OWN_DIR)/flat_$*.log 2>&1; \
-	    status=$$?; grep -h '^flat ' $(OWN_DIR)/flat_$*.log || tail -n 20 $(OWN_DIR)/flat_$*.log; \
+	    REPORT=$(OWN_DIR)/$(2).rpt EXTRA_SDC=$(FLAT_EXTRA_SDC) \
+	    $(LAYOUT_RUN) scripts/flat_timing.tcl > $(OWN_DIR)/$(2).log 2>&1; \
+	    status=$$?; if grep -q '^flat ' $(OWN_DIR)/$(2).log; then grep -h '^flat ' $(OWN_DIR)/$(2).log | sed 's/$$/, $(1) grade/'; \
+	    else tail -n 20 $(OWN_DIR)/$(2).log; fi; \
 	    exit $$status
+	$(if $(filter setup_ss_func,$*),@grep -Eq '^ +$(PERIOD_$(1)) +$(PERIOD_$(1)) +clock core_clk \(rise edge\)$$' \
+	    $(OWN_DIR)/$(2).rpt || { echo "flat setup at the $(1) grade did not time core_clk at $(PERIOD_$(1)) ps"; exit 1; })
+endef
+
+.PHONY: flat-timing flat-timing-bad flat-timing-fast-bad \
+        $(addprefix flat-,$(FLAT_SESSIONS)) $(addprefix flat-fast-,$(FLAT_SESSIONS))
+$(addprefix flat-,$(FLAT_SESSIONS)): flat-%: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	$(call flat_session,standard,flat_$*)
+
+$(addprefix flat-fast-,$(FLAT_SESSIONS)): flat-fast-%: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	$(call flat_session,fast,flat_fast_$*)
 
 flat-timing:
-	@status=0; for session in $(FLAT_SESSIONS); do \
-	    $(OWN_MAKE) flat-$$session || status=1; done; exit $$status
+	@if [ -z "$(strip $(FLAT_TARGETS))" ] || [ -n "$(filter-out standard fast,$(GRADES))" ]; then \
+	    echo "flat timing: GRADES '$(GRADES)' names no grade or an unknown one (standard, fast)"; exit 1; fi
+	@status=0; for session in $(FLAT_TARGETS); do \
+	    $(OWN_MAKE) $$session || status=1; done; exit $$status
 
 # Bad input: a setup uncertainty longer than the core period
 flat-timing-bad:
@@ -73,17 +101,32 @@ flat-timing-bad:
 	    OWN_DIR=$(OWN_DIR)/bad > $(OWN_DIR)/bad/flat_timing.log 2>&1 || true
 	$(call bad_case,$(OWN_DIR)/bad/flat_timing.log,flat setup fails in func at ss)
 
+# Bad input of the fast grade: 99.5 ps more setup uncertainty, the distance
+# between the two periods. The fast session must fail on it unless the layout
+# meets 841.7 ps by that much, and one that timed 941.2 ps by mistake would
+# pass on a layout that meets the fast period.
+FAST_BAD_SDC = $(OWN_DIR)/bad/fast_uncertainty.sdc
+
+flat-timing-fast-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@echo 'set_clock_uncertainty -setup 127.5 [get_clocks core_clk]' > $(FAST_BAD_SDC)
+	@$(OWN_MAKE) flat-fast-setup_ss_func FLAT_EXTRA_SDC=$(FAST_BAD_SDC) \
+	    OWN_DIR=$(OWN_DIR)/bad > $(OWN_DIR)/bad/flat_timing_fast.log 2>&1 || true
+	$(call bad_case,$(OWN_DIR)/bad/flat_timing_fast.log,flat setup fails in func at ss)
+
 # =============================================================================
 # Clock insertion and skew
 # =============================================================================
 
-# Judged at the slow corner, the others for information
+# Judged at the slow corner, the others for information. Both grades share
+# one layout and one tree, whose arrivals do not depend on the period, so
+# the standard grade's constraints serve both and the check runs once.
 INSERTION_CORNERS := ff tt ss
 
 .PHONY: clock-insertion clock-insertion-bad $(addprefix clock-insertion-,$(INSERTION_CORNERS))
 $(addprefix clock-insertion-,$(INSERTION_CORNERS)): clock-insertion-%: $(FLAT_INPUTS) scripts/clock_insertion.tcl
 	@mkdir -p $(OWN_DIR)
-	@$(FLAT_ENV) CORNER=$* MODE=func ENFORCE=$(if $(filter ss,$*),1,0) \
+	@$(FLAT_ENV) GRADE=standard CORNER=$* MODE=func ENFORCE=$(if $(filter ss,$*),1,0) \
 	    LIBERTY_FILES="$(CORNER_LIBS_$*) $(SRAM_RUN_LIB)" \
 	    REPORT=$(OWN_DIR)/clock_insertion_$*.rpt EXTRA_SDC=$(FLAT_EXTRA_SDC) \
 	    $(LAYOUT_RUN) scripts/clock_insertion.tcl > $(OWN_DIR)/clock_insertion_$*.log 2>&1; \
@@ -230,9 +273,11 @@ OWN_LAYOUT_CHECKS := flat-timing clock-insertion scan-shift-slice scan-shift-top
                      measure-slice measure-top spare-reach
 OWN_CHECKS        := $(OWN_LAYOUT_CHECKS) ir-sum
 
-# Each bad case passes here when its check fails on it
-OWN_BAD_CASES := flat-timing-bad clock-insertion-bad scan-shift-bad xprop-bad \
-                 measure-slice-bad measure-top-bad ir-sum-bad check-eco-sdc-bad
+# Each bad case passes here when its check fails on it. Revision B is a
+# deliverable of the standard grade alone.
+OWN_BAD_CASES := $(if $(filter standard,$(GRADES)),flat-timing-bad) $(if $(filter fast,$(GRADES)),flat-timing-fast-bad) \
+                 clock-insertion-bad scan-shift-bad xprop-bad measure-slice-bad measure-top-bad ir-sum-bad \
+                 $(if $(filter standard,$(GRADES)),check-eco-sdc-bad)
 
 # $(call run_checks,TARGETS,OUTCOME) : OUTCOME is pass for the checks and
 # fail for their bad cases

@@ -41,7 +41,8 @@ step_fails() {
 }
 
 # The three lanes share no build stage, so they run side by side on the
-# 15 cores: 6 + 6 + 2 threads.
+# 15 cores: 6 + 6 + 2 threads, and the layout's fixed 8 while the layout lane
+# synthesizes and places.
 
 # Testbench and coverage of the top, then the mutants of the top's draw,
 # which spans the RTL of both levels
@@ -51,8 +52,10 @@ lane_bench() {
 }
 
 # Slice through global placement, its equivalence with the RTL, the
-# floorplan check with its bad input, and the early sign-off of both levels.
-# The floorplan check lays out the slice to its views and places the top.
+# floorplan check with its bad input, and the early sign-off of both levels
+# at both grades. The floorplan check lays out the slice to its views and
+# places the top. Last, the testbench's runs at the fast grade's 841.7 ps,
+# which the sign-off command takes from the design file of the fast top.
 lane_layout() {
     step place_slice  make place-slice THREADS=6 BUILD=$BUILD
     step equiv_slice  make equiv-slice THREADS=6 BUILD=$BUILD EQ_NETLIST=$BUILD/hga_slice/placed.v
@@ -60,6 +63,12 @@ lane_layout() {
     step_fails floorplan_bad  make check-floorplan-bad THREADS=6 BUILD=$BUILD
     step early_slice  make early-slice THREADS=6 BUILD=$BUILD
     step early_top    make early-top THREADS=6 BUILD=$BUILD
+    step early_slice_fast signoff run signoff/hga_slice_fast.toml --early $BUILD/hga_slice/placed.def \
+                          --out $BUILD/hga_slice/early_fast -j 6
+    step early_top_fast   signoff run signoff/hga_top_fast.toml --early $BUILD/hga_top/synth.v \
+                          --out $BUILD/hga_top/early_fast -j 6
+    step bench_top_fast   signoff run signoff/hga_top_fast.toml --only lock,design,bench \
+                          --out $BUILD/signoff/bench_top_fast -j 6
 }
 
 # Reference model and unit benches, then revision A1's sources: its model,
@@ -87,7 +96,7 @@ wait
 echo
 passed=$(grep -l '^PASS' "$LOGS"/*.result | wc -l)
 failed=$(grep -l '^FAIL' "$LOGS"/*.result | wc -l)
-expected=15
+expected=18
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps left a result"
     failed=$((expected - passed))

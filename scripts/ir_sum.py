@@ -41,13 +41,14 @@ def level_drops(path):
         match = re.fullmatch(r"ir_drop_(\w+)_pct", key)
         if match:
             drops[match.group(1)] = max(drops.get(match.group(1), 0.0), float(value))
+    run = f"{report.get('name', '?')} ({report.get('verdict', 'no verdict')})"
     if drops:
-        return drops, "per rail"
+        return drops, f"{run}, per rail"
 
     worst = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
     if worst is None:
         raise NoReport(f"no IR drop figure in {path}")
-    return {"*": float(worst)}, "worst rail"
+    return {"*": float(worst)}, f"{run}, worst rail"
 
 
 def main():
@@ -65,7 +66,8 @@ def main():
 
     # Rails named at either level; a level given as its worst rail covers all
     rails = sorted((set(slice_drops) | set(top_drops)) - {"*"}) or ["*"]
-    print(f"slice: {slice_kind}, top: {top_kind}")
+    print(f"slice {slice_kind}")
+    print(f"top   {top_kind}")
     print(f"{'rail':8} {'slice_pct':>10} {'top_pct':>10} {'sum_pct':>10} {'limit_pct':>10}")
     misses = []
     for rail in rails:

@@ -508,6 +508,8 @@ class Run:
                 if master not in levels:
                     fail(f"no power figure for macro {master}: neither power.macro_mw nor a levels item")
                 folder = os.path.dirname(os.path.join(self.root, levels[master].split()[0]))
+                if args.level_run and os.path.realpath(folder) != os.path.realpath(args.level_run):
+                    fail(f"{self.name} counted {master} from the run in {folder}, not from {args.level_run}")
                 level = Run(folder, args)
                 figure = level.figures["power_mw"]
                 if master in counted and abs(round(figure, 2) - counted[master]) > 0.005:
@@ -737,10 +739,10 @@ def print_units(run, total):
     print()
 
 
-def print_estimate(run, duty):
+def print_estimate(run, duty, source):
     parts = run.parts
     share = run.valid_share
-    print(f"Estimate at a valid share of {duty:.3f} (measured {share:.4f}), outside sign-off, mW")
+    print(f"Estimate at a valid share of {duty:.3f} ({source}; measured {share:.4f}), outside sign-off, mW")
     print()
     print(f"{'group':<22} {'measured':>10} {'fixed':>10} {'follows':>10} {'estimate':>10}")
     sums = [0.0, 0.0, 0.0, 0.0]
@@ -770,17 +772,29 @@ def main():
     parser.add_argument("--config")
     parser.add_argument("--lef", action="append")
     parser.add_argument("--depth", type=int, default=2)
-    parser.add_argument("--duty", type=float)
+    estimate = parser.add_mutually_exclusive_group()
+    estimate.add_argument("--duty", type=float)
+    estimate.add_argument("--pixel-rate", type=float, help="Mpixel/s on an active line, at the run's own clock")
+    parser.add_argument("--clock", default="clk")
     parser.add_argument("--valid-port", default="pix_valid")
+    parser.add_argument("--level-run", help="the hardened block's run that the top must have counted")
     args = parser.parse_args()
 
     try:
-        if args.duty is not None and not 0.0 < args.duty <= 1.0:
-            fail("--duty is a share of cycles, above 0 and at most 1")
         run = Run(args.signoff, args)
         total = run.check_totals()
-        if args.duty is not None:
+        duty = args.duty
+        source = "given"
+        if args.pixel_rate is not None:
+            period_ns = clock_period_ns(run.report, args.clock)
+            duty = args.pixel_rate * period_ns * 1e-3
+            source = f"{args.pixel_rate:g} Mpixel/s at {1.0 / period_ns:.4f} GHz"
+        if duty is not None:
+            if not 0.0 < duty <= 1.0:
+                fail(f"a valid share of {duty:.3f}: it must be above 0 and at most 1")
             run.split(args.valid_port)
+        if args.level_run and not run.levels:
+            fail(f"{run.name} counted no hardened block, and --level-run names {args.level_run}")
     except Failure as error:
         sys.exit(f"power_breakdown: {error}")
 
@@ -794,8 +808,8 @@ def main():
     print()
     print_groups(run, total)
     print_units(run, total)
-    if args.duty is not None:
-        print_estimate(run, args.duty)
+    if duty is not None:
+        print_estimate(run, duty, source)
 
 
 if __name__ == "__main__":

@@ -36,27 +36,69 @@ if [ "${1:-}" = "--verdict" ]; then
     exit $?
 fi
 
+# scripts/signoff.sh --list prints each lane's steps and runs none
+LIST=0
+if [ "${1:-}" = "--list" ]; then
+    LIST=1
+fi
+
 BUILD=${BUILD:-build}
 THREADS=${THREADS:-8}
-SIGNOFF_THREADS=${SIGNOFF_THREADS:-12}
 LOGS=$BUILD/signoff_logs
-rm -rf "$LOGS"
-mkdir -p "$LOGS"
+if [ $LIST = 1 ]; then
+    LOGS=$(mktemp -d)
+    trap 'rm -rf "$LOGS"' EXIT
+fi
+
+# Grades to sign off. Both share one layout, so the layout, its own checks
+# and the hand-off run whichever grade is named.
+GRADES=${GRADES:-standard fast}
+for grade in $GRADES; do
+    case $grade in
+        standard|fast) ;;
+        *) echo "signoff.sh: unknown grade '$grade' in GRADES (standard, fast)"; exit 2 ;;
+    esac
+done
+if [ -z "${GRADES// /}" ]; then
+    echo "signoff.sh: GRADES names no grade (standard, fast)"
+    exit 2
+fi
+has_grade() {
+    [[ " $GRADES " == *" $1 "* ]]
+}
+
+# A whole run can peak at 20 to 36 GB, so at most two go side by side, one of
+# each grade, at 7 and 6 threads, beside the own checks' simulations on 2. A
+# run that starts once the other grade's lane has ended takes SIGNOFF_THREADS.
+SIGNOFF_THREADS=${SIGNOFF_THREADS:-12}
+PAIRED_THREADS=(${PAIRED_THREADS:-7 6})
+OWN_THREADS=${OWN_THREADS:-2}
+
+if [ $LIST = 0 ]; then
+    rm -rf "$LOGS"
+    mkdir -p "$LOGS"
+fi
 
 # One step: a name and a command; every step runs, whatever came before, and
 # leaves its verdict in $LOGS/NAME.result
 step() {
     local name=$1
     shift
+    if [ $LIST = 1 ]; then
+        echo "  $name: $*"
+        touch "$LOGS/$name.result"
+        return 0
+    fi
     local start=$SECONDS
     if "$@" > "$LOGS/$name.log" 2>&1; then
-        echo "PASS  $name  ($((SECONDS - start)) s)" > "$LOGS/$name.result"
+        echo "PASS  $name  ($((SECONDS - start)) s${STEP_NOTE:+, $STEP_NOTE})" > "$LOGS/$name.result"
     else
-        echo "FAIL  $name  ($((SECONDS - start)) s)" > "$LOGS/$name.result"
+        echo "FAIL  $name  ($((SECONDS - start)) s${STEP_NOTE:+, $STEP_NOTE})" > "$LOGS/$name.result"
     fi
     {
         cat "$LOGS/$name.result"
-        grep -h '^SIGNOFF\|^FAIL\|^ *fail \|passed, .* failed' "$LOGS/$name.log" | head -n 40 | sed 's/^/      /'
+        grep -h '^SIGNOFF\|^FAIL\|^ *fail \|passed, .* failed\|^flat .* fails\|^IR SUM' "$LOGS/$name.log" \
+            | head -n 40 | sed 's/^/      /'
     } > "$LOGS/$name.summary"
     cat "$LOGS/$name.summary"
 }
@@ -67,7 +109,9 @@ step() {
 signoff_step() {
     local name=$1
     local config=$2
-    step "$name" signoff run "$config" -j "$SIGNOFF_THREADS" --record
+    local threads=$3
+    STEP_NOTE="-j $threads" step "$name" signoff run "$config" -j "$threads" --record
+    [ $LIST = 1 ] && return 0
     local judged
     judged=$(verdict_of "$LOGS/$name.log")
     case "$(head -n 1 <<< "$judged")" in
@@ -85,6 +129,18 @@ signoff_step() {
     esac
 }
 
+# Threads of a grade's next whole run: its share while the other grade's
+# lane still runs, all of SIGNOFF_THREADS once it has ended
+run_threads() {
+    local share=$1
+    local other=$2
+    if [ -f "$LOGS/lane_$other.done" ]; then
+        echo "$SIGNOFF_THREADS"
+    else
+        echo "$share"
+    fi
+}
+
 # Netlists and parasitics of the routed levels, for the own checks
 routed_base=(SLICE_NETLIST=$BUILD/hga_slice/final.v TOP_NETLIST=$BUILD/hga_top/final.v
              SLICE_SPEF=$BUILD/hga_slice/final.spef TOP_SPEF=$BUILD/hga_top/final.spef)
@@ -93,78 +149,168 @@ routed_eco=(SLICE_NETLIST=$BUILD/hga_slice/final.v TOP_NETLIST=$BUILD/hga_top_ec
             TOP_SDC_DIR=$BUILD/hga_top_eco/constraints TOP_CHAINS=$BUILD/hga_top_eco/reports/scan_chains.rpt
             OWN_DIR=$BUILD/own_eco)
 routed_a1=(SLICE_NETLIST=$BUILD/hga_slice_a1/final.v TOP_NETLIST=$BUILD/hga_top_a1/final.v
-           SLICE_SPEF=$BUILD/hga_slice_a1/final.spef TOP_SPEF=$BUILD/hga_top/final.spef
-           OWN_DIR=$BUILD/own_a1)
+           SLICE_SPEF=$BUILD/hga_slice_a1/final.spef TOP_SPEF=$BUILD/hga_top/final.spef)
+
+# The layout checks of each revision run once, at the standard grade when it
+# is named. The fast grade then adds its own flat timing alone.
+first_grade=standard
+has_grade standard || first_grade=fast
+
+# Sign-off reports of each grade and revision
+report() {
+    echo "$BUILD/signoff/$1/report.json"
+}
 
 # =============================================================================
-# Slice
+# Layout
 # =============================================================================
 
-# Layout to GDS and views. The top's levels check reads the slice's whole
-# run, so every top-level run waits for it.
-step slice_layout make final-slice views-slice-corners handoff-slice THREADS=$THREADS BUILD=$BUILD
-
-# Revision A1: the metal-only fix on the routed slice, its views, and its
-# overlay run on the A1 RTL and on the routed A1 slice. Its top follows the
-# base top in the layout lane.
+# Every level and revision to GDS, views and hand-off, which serve both
+# grades, before any whole run. Layout takes the Makefile's fixed thread
+# count, so it runs alone.
+if [ $LIST = 1 ]; then
+    echo "grades: $GRADES; whole runs side by side take ${PAIRED_THREADS[*]} threads, one that starts alone $SIGNOFF_THREADS"
+    echo "first"
+fi
+step slice_layout  make final-slice views-slice-corners handoff-slice THREADS=$THREADS BUILD=$BUILD
 step a1_layout     make final-slice-a1 views-slice-a1 synth-slice-a1 check-a1-abstract handoff-slice-a1 \
-                        a1-bench a1-bench-netlist check-handoff-sdc check-handoff-sdc-bad THREADS=$THREADS BUILD=$BUILD
+                        check-handoff-sdc check-handoff-sdc-bad THREADS=$THREADS BUILD=$BUILD
+step top_layout    make final-top handoff-top THREADS=$THREADS BUILD=$BUILD
+if has_grade standard; then
+    step eco_layout make final-top-eco handoff-top-eco equiv-top-eco check-eco-sdc THREADS=$THREADS BUILD=$BUILD
+fi
+step a1_top_layout make final-top-a1 handoff-top-a1 THREADS=$THREADS BUILD=$BUILD
 
 # =============================================================================
-# Top, both revisions, beside the slice's sign-off run
+# Own checks, beside the whole runs
 # =============================================================================
 
-# The slice's sign-off run takes most of the cores. The top, its late
-# change and the own layout checks run beside it on the rest.
-lane_layout() {
-    step top_layout    make final-top handoff-top THREADS=4 BUILD=$BUILD
-    step eco_layout    make final-top-eco handoff-top-eco equiv-top-eco check-eco-sdc THREADS=4 BUILD=$BUILD
-    step a1_top_layout make final-top-a1 handoff-top-a1 THREADS=4 BUILD=$BUILD
-    step own_base      make own-layout-checks BUILD=$BUILD "${routed_base[@]}"
-    step own_eco       make own-layout-checks BUILD=$BUILD "${routed_eco[@]}"
-    step a1_equiv      make equiv-slice-a1 THREADS=4 BUILD=$BUILD
-    step own_a1        make own-layout-checks BUILD=$BUILD "${routed_a1[@]}"
-    step own_bad       make own-checks-bad BUILD=$BUILD "${routed_base[@]}"
-    step own_a1_bad    make own-checks-a1-bad THREADS=4 BUILD=$BUILD OWN_DIR=$BUILD/own_a1
+# The own checks of each revision with their bad inputs, and A1's
+# equivalence and overlay runs
+lane_checks() {
+    step own_base make own-layout-checks GRADES=$first_grade THREADS=$OWN_THREADS BUILD=$BUILD "${routed_base[@]}"
+    step top_clock make arrival-top arrival-top-bad check-handoff-sdc-top check-handoff-sdc-top-bad \
+                       THREADS=$OWN_THREADS BUILD=$BUILD
+    if has_grade standard && has_grade fast; then
+        step own_fast make flat-timing GRADES=fast THREADS=$OWN_THREADS BUILD=$BUILD OWN_DIR=$BUILD/own_fast \
+            "${routed_base[@]}"
+    fi
+    if has_grade standard; then
+        step own_eco make own-layout-checks GRADES=standard THREADS=$OWN_THREADS BUILD=$BUILD "${routed_eco[@]}"
+    fi
+
+    step a1_equiv make equiv-slice-a1 THREADS=$OWN_THREADS BUILD=$BUILD
+    step own_a1   make own-layout-checks GRADES=$first_grade THREADS=$OWN_THREADS BUILD=$BUILD "${routed_a1[@]}" \
+                      OWN_DIR=$BUILD/own_a1
+    if has_grade standard && has_grade fast; then
+        step own_a1_fast make flat-timing GRADES=fast THREADS=$OWN_THREADS BUILD=$BUILD OWN_DIR=$BUILD/own_a1_fast \
+            "${routed_a1[@]}"
+    fi
+
+    # A1's overlay run on its RTL and on its routed slice at each grade's
+    # period. The standard period's bad inputs run with A1's below.
+    if has_grade standard; then
+        step a1_bench make a1-bench a1-bench-netlist THREADS=$OWN_THREADS BUILD=$BUILD
+    fi
+    if has_grade fast; then
+        step a1_bench_fast make a1-bench a1-bench-netlist a1-bench-bad A1_GRADE=fast THREADS=$OWN_THREADS \
+            BUILD=$BUILD OWN_DIR=$BUILD/own_a1_fast
+    fi
+
+    # Bad inputs of the own checks, the spare reach's among them
+    step own_bad    make own-checks-bad spare-reach-bad GRADES="$GRADES" THREADS=$OWN_THREADS BUILD=$BUILD \
+                        "${routed_base[@]}"
+    step own_a1_bad make own-checks-a1-bad THREADS=$OWN_THREADS BUILD=$BUILD OWN_DIR=$BUILD/own_a1
 }
 
-# Both slices' whole runs, one after the other
-lane_slices() {
-    signoff_step slice_signoff    signoff/hga_slice.toml
-    signoff_step slice_a1_signoff signoff/hga_slice_a1.toml
+# =============================================================================
+# Whole sign-off runs, a lane for each grade
+# =============================================================================
+
+# Each top follows its own slice's run, which its levels check reads.
+# Revision B is of the standard grade alone and comes last, where it may
+# have the machine to itself.
+lane_standard() {
+    local share=${PAIRED_THREADS[0]}
+    signoff_step slice_signoff signoff/hga_slice.toml "$(run_threads "$share" fast)"
+    signoff_step slice_a1_signoff signoff/hga_slice_a1.toml "$(run_threads "$share" fast)"
+    signoff_step top_signoff signoff/hga_top.toml "$(run_threads "$share" fast)"
+    signoff_step top_a1_signoff signoff/hga_top_a1.toml "$(run_threads "$share" fast)"
+    signoff_step eco_signoff signoff/hga_top_eco.toml "$(run_threads "$share" fast)"
+    [ $LIST = 1 ] || touch "$LOGS/lane_standard.done"
+
+    # Drops of both levels added per rail, and the power tables with the
+    # 12G-SDI estimate, each from this grade's runs
+    step ir_sum_base make ir-sum BUILD=$BUILD
+    step ir_sum_eco  make ir-sum BUILD=$BUILD TOP_SIGNOFF_REPORT="$(report hga_top_eco)"
+    step ir_sum_a1   make ir-sum BUILD=$BUILD SLICE_SIGNOFF_REPORT="$(report hga_slice_a1)" \
+                         TOP_SIGNOFF_REPORT="$(report hga_top_a1)"
+    step power_tables make power-breakdown activity-by-unit power-breakdown-bad activity-by-unit-bad BUILD=$BUILD
 }
 
-lane_slices &
-lane_layout &
+# The fast lane takes its top before A1's slice, so that the two lanes'
+# runs of one kind seldom meet at their peaks
+lane_fast() {
+    local share=${PAIRED_THREADS[1]}
+    signoff_step slice_fast_signoff signoff/hga_slice_fast.toml "$(run_threads "$share" standard)"
+    signoff_step top_fast_signoff signoff/hga_top_fast.toml "$(run_threads "$share" standard)"
+    signoff_step slice_a1_fast_signoff signoff/hga_slice_a1_fast.toml "$(run_threads "$share" standard)"
+    signoff_step top_a1_fast_signoff signoff/hga_top_a1_fast.toml "$(run_threads "$share" standard)"
+    [ $LIST = 1 ] || touch "$LOGS/lane_fast.done"
+
+    step ir_sum_fast    make ir-sum BUILD=$BUILD SLICE_SIGNOFF_REPORT="$(report hga_slice_fast)" \
+                            TOP_SIGNOFF_REPORT="$(report hga_top_fast)"
+    step ir_sum_a1_fast make ir-sum BUILD=$BUILD SLICE_SIGNOFF_REPORT="$(report hga_slice_a1_fast)" \
+                            TOP_SIGNOFF_REPORT="$(report hga_top_a1_fast)"
+    step power_tables_fast make power-breakdown activity-by-unit power-breakdown-bad activity-by-unit-bad BUILD=$BUILD \
+                               POWER_SLICE_RUN=$BUILD/signoff/hga_slice_fast POWER_TOP_RUN=$BUILD/signoff/hga_top_fast
+}
+
+# A grade left out has no lane, so the other's runs take every thread
+for grade in standard fast; do
+    has_grade $grade || touch "$LOGS/lane_$grade.done"
+done
+
+if [ $LIST = 1 ]; then
+    for lane in checks standard fast; do
+        if [ $lane = checks ] || has_grade $lane; then
+            echo "lane $lane"
+            lane_$lane
+        fi
+    done
+    exit 0
+fi
+
+lane_checks &
+if has_grade standard; then
+    lane_standard &
+fi
+if has_grade fast; then
+    lane_fast &
+fi
 wait
-
-# =============================================================================
-# Top sign-off, one whole run at a time
-# =============================================================================
-
-signoff_step top_signoff    signoff/hga_top.toml
-signoff_step eco_signoff    signoff/hga_top_eco.toml
-signoff_step top_a1_signoff signoff/hga_top_a1.toml
-
-# Drops of both levels added per rail, once each level's report exists
-step ir_sum_base   make ir-sum BUILD=$BUILD
-step ir_sum_eco    make ir-sum BUILD=$BUILD TOP_SIGNOFF_REPORT=$BUILD/signoff/hga_top_eco/report.json
-step ir_sum_a1     make ir-sum BUILD=$BUILD SLICE_SIGNOFF_REPORT=$BUILD/signoff/hga_slice_a1/report.json \
-                        TOP_SIGNOFF_REPORT=$BUILD/signoff/hga_top_a1/report.json
-
-# Power by group, kind and unit and activity by unit of the base's runs, the
-# 12G-SDI estimate, and the spare reach's and these scripts' bad inputs,
-# which pass only when the script fails
-step power_tables  make power-breakdown activity-by-unit power-breakdown-bad activity-by-unit-bad \
-                        spare-reach-bad BUILD=$BUILD
 
 # =============================================================================
 # Summary
 # =============================================================================
 
-order=(slice_layout a1_layout slice_signoff slice_a1_signoff top_layout eco_layout a1_top_layout a1_equiv own_base own_eco own_a1
-       own_bad own_a1_bad top_signoff eco_signoff top_a1_signoff ir_sum_base ir_sum_eco ir_sum_a1 power_tables)
+order=(slice_layout a1_layout top_layout)
+has_grade standard && order+=(eco_layout)
+order+=(a1_top_layout own_base top_clock)
+has_grade standard && has_grade fast && order+=(own_fast)
+has_grade standard && order+=(own_eco)
+order+=(a1_equiv own_a1)
+has_grade standard && has_grade fast && order+=(own_a1_fast)
+has_grade standard && order+=(a1_bench)
+has_grade fast && order+=(a1_bench_fast)
+order+=(own_bad own_a1_bad)
+has_grade standard && order+=(slice_signoff slice_a1_signoff top_signoff top_a1_signoff eco_signoff
+                              ir_sum_base ir_sum_eco ir_sum_a1 power_tables)
+has_grade fast && order+=(slice_fast_signoff top_fast_signoff slice_a1_fast_signoff top_a1_fast_signoff
+                          ir_sum_fast ir_sum_a1_fast power_tables_fast)
+
 echo
+echo "grades: $GRADES"
 passed=0
 open=0
 failed=0
