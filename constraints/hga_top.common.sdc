@@ -117,15 +117,16 @@ set_output_delay {*}$register_edge -min 0               [get_ports {cfg_ack cfg_
 # Crossings and asynchronous resets
 # =============================================================================
 
-# Level request and acknowledge cross through two-flop synchronizers, with
-# address and data held stable while they cross, so each crossing needs only a
-# bound of one core period and no hold check
+# One core period of either grade
 if {$::sdc_grade eq "fast"} {
     set crossing_bound 840
 } else {
     set crossing_bound 940
 }
 
+# Level request and acknowledge cross through two-flop synchronizers, with
+# address and data held stable while they cross, so each crossing needs only a
+# bound of one core period and no hold check
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk]  -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
