@@ -129,10 +129,17 @@ $(SLICE_DIR)/routed.png: $(SLICE_DIR)/routed.def flow/common/image.tcl
 # Targets
 # =============================================================================
 
-.PHONY: clock-slice route-slice final-slice views-slice-corners handoff-slice image-slice
+# Drop maps of both rails at the fast grade, from the fast slice's sign-off
+# run, beside the routed slice
+$(SLICE_DIR)/ir.png: $(SLICE_DIR)/routed.png $(SLICE_DIR)/final.def scripts/ir_map.py
+	python3 scripts/ir_map.py --ir $(BUILD)/signoff/hga_slice_fast/ir --def $(SLICE_DIR)/final.def \
+	    $(addprefix --lef ,$(LEF_FILES)) --net VDD --net VSS --image $(SLICE_DIR)/routed.png --shrink 2 --png $@
+
+.PHONY: clock-slice route-slice final-slice views-slice-corners handoff-slice image-slice image-slice-ir
 clock-slice:         $(SLICE_DIR)/clocked.odb
 route-slice:         $(SLICE_DIR)/routed.odb
 final-slice:         $(SLICE_DIR)/final.gds $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v
 views-slice-corners: $(SLICE_VIEW_FILES)
 handoff-slice:       $(SLICE_HANDOFF)/SHA256SUMS
 image-slice:         $(SLICE_DIR)/routed.png
+image-slice-ir:      $(SLICE_DIR)/ir.png

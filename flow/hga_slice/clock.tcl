@@ -49,6 +49,12 @@ estimate_parasitics -placement
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Where the tree is dense the legalizer set up to seven of its buffers side
+# by side in one row, which put their current on one rail between two
+# straps. Each tree buffer keeps 18 sites (0.97 um) clear on both sides, so
+# that its neighbours go to other rows and strap spans.
+set_placement_padding -instances [get_cells clkbuf_*] -left 18 -right 18
 detailed_placement
 
 # =============================================================================

@@ -26,10 +26,12 @@ report_setup routed.global
 report_hold_paths routed.global
 
 # Repair on the global routes, then legalize and update the touched routes.
-# Hold keeps the margin of the clock stage. Setup keeps 20 ps in hand, since
-# detailed routing took up to 11 ps from the linearizer's product paths.
+# Hold keeps the margin of the clock stage. Setup keeps 40 ps in hand: at the
+# fast grade the worst path, most often from ro_ready into the readout,
+# moved by up to 11 ps between layouts that differed only in a few supply
+# straps, and 20 ps left it below the layout before them.
 set hold_margin  10
-set setup_margin 20
+set setup_margin 40
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
