@@ -774,20 +774,20 @@ in y, whose rows are at most 40% full, or else to the emptiest such window,
 which takes it off the SRAMs and into the sparse regions of the placement. No window under a
 placement blockage is taken.
 
-A fix at the top joins a register-to-register path that already carries logic,
-so the wires to a distant spare must leave most of the cycle to it. The case
-computed is one spare gate put into a path between two of the top's ``SDFHx1``
-registers, with a wire of length d from the launching register's ``QN`` pin to
-the spare and another of length d from the spare to the capturing register's
-``D`` pin. It is timed at the slow corner with the 5% late derate and the 28
-ps setup uncertainty, on wires of M4 and M5 (19.8 Ω and 0.181 fF per µm, the
-mean of the kit's values for the two layers). The delay of an x1 output grows
-by 3.4 to 5.1 ps per fF at the spare and by 7.4 to 7.8 ps per fF at the
-register, so a wire's capacitance costs far more than its resistance, and the
-flight time along 65 µm is only 9 ps. The following table gives each part for
-the spare that is slowest with long wires (``INVx1``, rising at the ``D``
-pin). The wire cost is the growth of the whole path over the path with no
-wire, including the slower edges at the spare and at the ``D`` pin.
+A fix at the top joins a register-to-register path that already carries
+logic, so the wires to a distant spare must leave most of the cycle to it. The
+case computed is one spare gate put into a path between two of the top's
+``SDFHx1`` registers, with a wire of length d from the launching register's
+``QN`` pin to the spare and another of length d from the spare to the
+capturing register's ``D`` pin. It is timed at the slow corner with the 5%
+late derate and the 28 ps setup uncertainty, on wires of M4 and M5 (19.8 Ω and
+0.181 fF per µm, the mean of the kit's values for the two layers). The delay
+of an x1 output grows by 3.4 to 5.1 ps per fF at the spare and by 7.4 to 7.8
+ps per fF at the register, so a wire's capacitance costs far more than its
+resistance. The following table gives each part for the spare that is slowest
+with long wires (``INVx1``, rising at the ``D`` pin). The wire cost is the
+growth of the whole path over the path with no wire, including the slower
+edges at the spare and at the ``D`` pin.
 
 ======= ========= ======== ======== ======== ======== ========== ==========
 d, µm   Clock to  Wire 1   Spare    Wire 2   Setup    Wire cost  Share of
@@ -802,53 +802,47 @@ d, µm   Clock to  Wire 1   Spare    Wire 2   Setup    Wire cost  Share of
 From 10 to 100 µm the wire cost stays within 9 ps of 15 ps + 3.3 ps/µm x d.
 The other spare kinds cost less (``BUFx2`` about a quarter less), and the
 placement estimate's mean signal values (32.3 Ω and 0.173 fF per µm) change
-the cost by 3% or less. The two wires may take a quarter of the period, 235
-ps. Timed with the extracted parasitics of run R11's routed top, the top's own
-453 register-to-register paths keep a median slack of 345 ps, and 95% of them
-keep 262 ps or more, which holds the quarter period and the spare's own delay
-of 12 to 27 ps. A third of the period would fit on only 58% of them. Paths
-that start in a slice or at an input port keep less (a median of 226 and 284
-ps), so a fix on one of them needs a cluster nearer than the reach. The wires
-reach a quarter of the period at d = 67 µm. Less 2 µm for the spread of a
-cluster's cells, the reach is 65 µm from a logic cell to the centre of a
-cluster, counted along x and y as a wire runs.
+the cost by 3% or less. The two wires may take a quarter of the period. The
+reach is set by the fast grade's period of 841.7 ps, whose quarter is 210 ps.
+The wire cost reaches it at d = 59.7 µm between the table's rows for 27 and
+65 µm, and at 59.2 µm by the line above. Less 2 µm for the spread of a
+cluster's cells, the reach is 57 µm from a logic cell to the centre of a
+cluster, counted along x and y as a wire runs. At the standard grade's
+941.2 ps the same derivation gives 65 µm, so the fast grade's reach holds
+both.
+
+Timed at the fast grade with the flow's extracted parasitics of run T13-a,
+1,642 of the 1,760 setup endpoints on ``clk`` that a top register launches
+and another captures (93%) keep 237 ps or more, which holds the quarter period
+and the spare's own delay of up to 27 ps. Their median slack is 666 ps and
+their least 61 ps. At the standard grade 1,752 of them keep 262 ps, the quarter
+of 941.2 ps and the spare's delay. A fix on one of the remaining 7%
+at the fast grade needs a cluster nearer than the reach.
 
 The top's own logic lies along about 2.5 mm of edge strips and channel, and
 unevenly. The north strip holds half of it, the south strip carries the
 repeaters of the southern row's streams, and the west and east strips hold
-most of their cells near the corners. The sixteen clusters of nine of release
-1.1 left 2,163 of the 11,307 logic cells of run R11's placed top beyond the
-reach, mostly in the north strip. The top therefore takes clusters of five, as
-many as bring every logic cell within the reach. They are chosen
-farthest-point over the top's cells, the first at the cell nearest their
-centroid and each next one at the cell farthest from every cluster so far,
-until no cell is more than 60 µm from a cluster point. The other 5 µm cover
-the move to the nearest window, searched 8 µm in x and y and at most 40% full
-as in the slice, and the spread of the cluster. The rows kept free in the
-south strip for the late change lie under a placement blockage and take no
-cluster. A cluster that lands in the west or east strip joins the group of the
-edge registers held there, because the legalizer keeps every other cell out of
-those regions (in run R11 it moved the two clusters placed there about 40 µm
-along the strip). More than 40 clusters stop the place stage. The following
-table gives the logic cells beyond the reach in each part of the top, for the
-clusters of run R11 and for the new choice computed on the same placement.
-
-============= ============ ================= =================
-Part          Logic cells  Beyond 65 µm, R11 Beyond 65 µm,
-                           (16 clusters)     computed (30)
-============= ============ ================= =================
-north strip   5,653        1,974             0
-south strip   2,743        0                 0
-west strip    387          2                 0
-east strip    669          1                 0
-channels      1,855        186               0
-============= ============ ================= =================
+most of their cells near the corners. The top therefore takes clusters of
+five, as many as bring every logic cell within the reach. The first stands at
+the cell nearest the centroid of the top's cells. Each next one must cover the
+cell farthest from every cluster so far, and of every fourth cell within
+52 µm of it, the one that brings the most uncovered cells within 52 µm is
+taken. Clusters are added until no cell is more than 52 µm from a cluster
+point. On the placement of run T13-a this needs 31 clusters, where a cluster
+at the farthest cell itself, the choice of release 1.2, needed 35. The other
+5 µm of the reach cover the move to the nearest window, searched 8 µm in x
+and y and at most 40% full as in the slice, and the spread of the cluster.
+The rows kept free in the south strip for the late change lie under a
+placement blockage and take no cluster. A cluster that lands in the west or
+east strip joins the group of the edge registers held there, because the
+legalizer keeps every other cell out of those regions. More than 40 clusters
+(200 cells) stop the place stage.
 
 The four mixes of the top's clusters take turns, so that any four consecutive
 clusters hold exactly the logic cells of one slice cluster. Three clusters in
 four hold an inverter, a NAND2 and a NOR2, so most fixes find their cells at
 the nearest cluster. A fix that needs the AO22, the buffer, the flop or a
-constant 1 may have to reach beyond 65 µm to a cluster of the fourth mix, and
+constant 1 may have to reach beyond 57 µm to a cluster of the fourth mix, and
 then needs a path with the slack for it. The mixes are given in the following
 table.
 
@@ -868,23 +862,22 @@ Mix         Cells                                                     Count
 The counts and the reach as laid out are given in the following table. The
 distances run along x and y from a point of any placement row, and from any
 logic cell, to the nearest cluster's centre, as ``make spare-reach`` measures
-them on each level's placed DEF. That target fails when a logic cell of either
-level lies beyond 65 µm. The figures measured on the placed DEFs of release
-1.2's run R12 are given beside those computed on R11's top.
+them on each level's placed DEF. That target fails when a logic cell of
+either level lies beyond 57 µm.
 
 =============== ========== ============ ============= ============ ============
 Level           Clusters   Spare cells  Share of      Farthest     Farthest
                                         placed cells  row point    logic cell
 =============== ========== ============ ============= ============ ============
-slice, R12      25 of 18   450          1.1%          31.2 µm      31.3 µm
-top, computed   30 of 5    150          1.1%          64.8 µm      56.8 µm
-on R11
+slice, T13-a    25 of 18   450          1.1%          35.5 µm      35.8 µm
 top, R12        27 of 5    135          1.0%          71.4 µm      59.2 µm
+top, T13-a      31 of 5    155          1.1%          99.5 µm      50.7 µm
+top, T13-b      33 of 5    165          1.2%          80.0 µm      52.1 µm
 =============== ========== ============ ============= ============ ============
 
-No logic cell of R12's top lies beyond 65 µm. Its farthest row point is a
-row end at the west edge (1.1, 66.0 µm), and every logic cell is within
-59.2 µm of a cluster.
+No logic cell of T13-a's top lies beyond 57 µm, where R12's top had logic
+59.2 µm from a cluster. The farthest row point of T13-a is a row in the middle
+of the east strip (623.4, 83.3 µm), where no logic stands.
 
 The outlines were set at RTL freeze from the utilization without spares
 (section 7.3). The floorplan check and the slice measurement report the
@@ -896,11 +889,16 @@ lower bound of 51% that stood until then is no longer held.
 8. Clock distribution
 =====================
 
+8.1 Trunk
+---------
+
 The clock pin is in the middle of the north edge. A trunk runs down the central
 vertical channel to the middle of the die and splits along the central
 horizontal channel into a balanced tree to the eight slice clock pins. The
-specification's insertion limit of 595 ps, from the block pin to every flop and
-SRAM, is divided as the following table shows.
+trunk's cells are placed by the clock stage at points that follow from the
+floorplan and are kept from every later repair. The specification's insertion
+limit of 595 ps, from the block pin to every flop and SRAM, is divided as the
+following table shows.
 
 ======================================== ===========
 Share                                    ps
@@ -913,19 +911,181 @@ margin                                   32
 **Total**                                **595**
 ======================================== ===========
 
-Skew across every flop and SRAM of both levels must stay within 100 ps, so the
-top's own registers are balanced to the slices' internal latency. The project's
-insertion and skew script measures both figures across the two levels on the
-routed databases.
-
 Inside the slice the tree runs from the clock pin through the root gate and
-the three SRAM bank gates, and from release 1.2 through the 153 gates that
-synthesis infers on the enabled registers (section 12.3). Each inferred gate
-drives its flops directly or through at most three leaf buffers, so it adds
-one stage to its branch, which the tree builder balances against the free
-branches. In run R12 the slice's flops and SRAMs are reached 170.9 to 223.7 ps
-after the slice's clock pin at SS, and the whole block within 432.0 ps at a
-skew of 29.9 ps.
+the three SRAM bank gates, and through the gates that synthesis infers on the
+enabled registers (section 12.3). Each inferred gate drives its flops directly
+or through at most three leaf buffers, so it adds one stage to its branch,
+which the tree builder balances against the free branches.
+
+8.2 Top registers
+-----------------
+
+The top's own registers share one clock edge with the slices' registers. This
+planned arrival is the mean, over the eight slices, of the arrival at the
+slice's clock pin plus the slice's own insertion, which the slice's timing
+view gives as the mean of its minimum and maximum clock tree path at the
+pin's slew. The SoC clock tree balances the block by the mean arrival at the
+top's registers (*Sorocaba-HGA integration notes*, section 3), so that arrival
+is built by a structure that does not follow the placement.
+
+The 1,316 registers on ``clk`` are divided among five strips by where they
+stand: the north, south, west and east edge strips and the central channels.
+Each strip is clocked from its own tap, a ``BUFx12f`` at a point of the
+floorplan, as listed in the following table.
+
+========== ============================================== =====================================
+Strip      Tap                                            Feed from the centre buffer
+========== ============================================== =====================================
+north      middle of the north strip, on the trunk's x    head buffer beside the centre
+south      middle of the south strip, on the trunk's x    head buffer beside the centre
+west       middle of the west strip, on the channel       head buffer, repeater at the west
+                                                          branch
+east       middle of the east strip, on the channel       head buffer, repeater at the east
+                                                          branch
+channels   beside the centre buffer                       none
+========== ============================================== =====================================
+
+The tree builder then builds each strip's tree below its tap, with slews of
+at most 60 ps at SS and clusters of at most 24 registers within 40 µm. Delay buffers between the centre buffer
+and each head bring the strip's mean arrival to the planned arrival at SS.
+They are added one at a time, each legalized and timed at once, until the
+strip is within half a buffer's delay of the planned arrival. The last one is
+then given the size, from the RVT ``BUFx2`` to the LVT ``BUFx8``, that leaves
+the smallest residual, or is taken out where the strip stood nearer without
+it. The planned arrival is taken again after each change, because every
+buffer also changes the load on the centre net and so the arrival at the
+slice pins. The stage reports each strip's residual in
+``reports/clock.planned.rpt``. The strips of run T13-a are listed in the
+following table, timed on the clock stage's wire estimate.
+
+========== ========== ============== ===================
+Strip      Registers  Delay buffers  Residual at SS, ps
+========== ========== ============== ===================
+north      670        4              -0.5
+channels   146        7              -0.5
+east       264        1              -1.3
+west       232        2              -0.9
+south      4          9              +3.0
+========== ========== ============== ===================
+
+The delay buffers add cell delay alone, which falls more from SS to FF than
+the slices' own paths, which hold more wire. At FF the strips with the most
+delay buffers stand 9 to 16 ps before the planned arrival in that report,
+and the top's registers as a whole 4 to 12 ps before it once routed.
+
+8.3 Planned arrival on two layouts
+----------------------------------
+
+The planned arrival was measured on two layouts of the same netlist and
+slice, built with the placement density of the flow (0.55) and with 0.50, as
+the following table lists.
+
+=========== ======================================================== ===================================
+Run         Command                                                  Input
+=========== ======================================================== ===================================
+T13-base    ``make final-top``, with the top's place and clock       top netlist of the fast grade,
+            stages of commit ``cfa6b1e``                             routed slice of the same run
+T13-a       ``make final-top``                                       the same, this clock stage
+T13-b       ``make final-top`` with a placement density of 0.50      the same
+=========== ======================================================== ===================================
+
+The top's mean is measured by ``scripts/port_arrival.tcl`` (``make
+arrival-top``) on the routed netlist and parasitics, with the slices timed by
+their views as sign-off times them. It is given for the flow's extraction and
+for sign-off's, which read the long clock wires slower. The mean arrival at
+the top's registers against the planned arrival is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 16 16 14 16 16
+
+   * - Run
+     - Corner
+     - Top's registers, sign-off's extraction, ps
+     - Planned arrival, sign-off's extraction, ps
+     - Top's registers against planned, ps
+     - Top's registers, flow's extraction, ps
+     - Planned arrival, flow's extraction, ps
+   * - T13-a
+     - SS
+     - 373.4
+     - 381.9
+     - -8.5
+     - 356.4
+     - 361.2
+   * - T13-a
+     - TT
+     - 287.1
+     - 297.4
+     - -10.3
+     - 271.0
+     - 277.6
+   * - T13-a
+     - FF
+     - 238.0
+     - 249.8
+     - -11.9
+     - 221.7
+     - 230.9
+   * - T13-b
+     - SS
+     - 360.8
+     - 359.0
+     - +1.8
+     - 351.2
+     - 350.1
+   * - T13-b
+     - TT
+     - 275.5
+     - 276.8
+     - -1.3
+     - 266.4
+     - 268.4
+   * - T13-b
+     - FF
+     - 226.6
+     - 230.8
+     - -4.2
+     - 217.8
+     - 222.8
+
+The mean arrival at the top's registers must lie within 15 ps of the planned
+arrival at SS, TT and FF. ``make arrival-top`` fails where it does not, on
+the flow's extraction, and ``make arrival-top-bad`` passes only when a
+tolerance of 1 ps fails. The stage held the mean within 12 ps on both layouts
+by both extractions. With the clock stage of release 1.2 the same netlist put
+the top's registers 19.3 ps before the planned arrival at SS by the flow's
+extraction, which fails the target, and 14.7 ps before by sign-off's
+(T13-base).
+
+Between the two layouts the mean moved 12.6 ps at SS by sign-off's extraction
+and 5.2 ps by the flow's, where one placement of release 1.2 and run R12 were
+68.7 ps apart. The rest follows the trunk, whose wires are routed anew with
+each layout. Sign-off's extraction put the slice clock pins 22.8 ps later in
+T13-a than in T13-b, most of it on the 152 µm wire from the root to the centre
+buffer (31 ps against 19 ps).
+
+8.4 Insertion and skew
+----------------------
+
+The project's insertion script measures both levels flat on the routed
+netlists and parasitics (``make clock-insertion``), and sign-off's ``clocks``
+check measures the top. The following table gives both on the two layouts and
+on T13-base, with the limits of the specification. The insertion is the
+latest arrival of the rising edge with the 5% late derate at any of the
+75,988 clock pins, and the skew is the spread of those arrivals. The port
+registers' skew is the largest offset of the 898 port registers on ``clk``
+from the mean over all the top's registers.
+
+====================================== ============= ====================== ====================== ======================
+Figure                                 Limit         T13-a, SS / TT / FF    T13-b, SS / TT / FF    T13-base, SS / TT / FF
+====================================== ============= ====================== ====================== ======================
+insertion, every flop and SRAM, ps     595 at SS     401.8 / 309.9 / 259.2  387.2 / 297.9 / 248.8  422.6 / 324.8 / 270.8
+skew, every flop and SRAM, ps          100 at SS     41.4 / 34.7 / 32.9     27.2 / 24.1 / 26.0     45.4 / 37.1 / 36.7
+port registers' skew (sign-off), ps    42.1          13.5 / 18.0 / 20.1     13.2 / 17.2 / 19.3     27.2 / 19.3 / 15.1
+clock pin slew at TT (sign-off), ps    60            42.3                   31.6                   32.8
+====================================== ============= ====================== ====================== ======================
 
 9. Timing budgets
 =================
