@@ -350,3 +350,92 @@ released in 1.1. The cases are listed in the following table.
        mutant draw and the proofs of the survivors are those of release 1.1.
      - The mutant runs of both levels in the release run, with the same
        survivors as release 1.1.
+
+6. Review of release 1.3
+========================
+
+The fast grade of release 1.3 (sections 7.4, 8 and 15) was reviewed in the
+same way, from its two new limits files and the design as released in 1.2,
+looking for faults between the grades, the revisions and the budgets. The
+cases are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - F1
+     - Sign-off's levels check takes the newest whole slice run on the same
+       GDS, and both grades share one GDS. A fast slice run of about
+       24.5 mW would give the standard block about 199 mW against its
+       194.0 mW goal, and an OPEN fast slice run would leave the standard
+       tops OPEN, depending on the order of the runs.
+     - high
+     - Every top configuration names its own slice run's report in its
+       slice macro (``report``): ``hga_top`` and ``hga_top_eco`` the
+       standard slice's, ``hga_top_a1`` A1's, ``hga_top_fast`` the fast
+       slice's and ``hga_top_a1_fast`` A1's fast run.
+     - Each top's levels check in the release run, read back for the slice
+       run that it used.
+   * - F2
+     - The locked scoreboard computes the linearizer as section 3.4 states,
+       truncating at each shift by 12. An expanded polynomial or a truncated
+       multiplier changes the low bits of the linear light, flips gamut flags
+       and zones near their boundaries and moves MaxCLL.
+     - high
+     - The RTL is unchanged in release 1.3. Every failing class of release
+       1.2's layout at 841.7 ps closed by synthesis and repair at the fast
+       grade (section 15.4), so no arithmetic was restructured and the
+       model stands as it was.
+     - The locked testbench at both periods in the release run, and
+       ``git diff`` of ``rtl/`` against release 1.2 empty.
+   * - F3
+     - Revision A1's gates cost 68.5 ps in release 1.1, and its paths
+       through the change had +195.4 ps in R12, about +94.9 ps at 841.7 ps,
+       with no cell that may move or be resized, yet A1 would be timed at
+       the standard grade only.
+     - medium
+     - ``hga_slice_a1_fast`` and ``hga_top_a1_fast`` sign A1 off at the
+       fast grade's limits.
+     - Their whole runs in the release run.
+   * - F4
+     - The trunk to the slice pins is placed and kept, but the tree builder
+       built the top's own register tree against the branches anew for each
+       placement, so the mean arrival that the SoC balances to moved from
+       456.5 to 387.8 ps at SS between two placements of release 1.2.
+     - medium
+     - Each strip of the top is clocked from a tap at a point of the
+       floorplan, its tree is built below the tap, and delay buffers bring
+       each strip's mean to the slices' registers' mean at SS (section
+       8.2). The specification holds the top's mean within 15 ps of the
+       slices' registers at SS, TT and FF.
+     - ``make arrival-top`` (and its bad input) and ``make
+       clock-insertion`` on two layouts placed at densities of 0.55 and
+       0.50, with sign-off's ``clocks`` check on each: within 12 ps of the
+       slices' registers at every corner, and 12.6 ps apart at SS (section
+       8.3). Release 1.2's clock stage fails ``make arrival-top`` on the
+       same netlist (-19.3 ps at SS).
+   * - F5
+     - A quarter of 841.7 ps gives a reach of 57 µm against 65 µm, and R12's
+       top has logic 59.2 µm from a cluster.
+     - medium
+     - The reach is derived again from the fast grade's period (57 µm), and
+       the top's clusters are chosen to cover every logic cell within 52 µm,
+       which takes 31 clusters of five (1.1% of the top's cells).
+     - ``make spare-reach`` at 57 µm (farthest top logic cell 50.7 µm) and
+       ``make spare-reach-bad``.
+   * - F6
+     - The top's hand-off SDC files set the port budgets against one
+       register, which R12 clocked 16.4 ps after the mean at SS, and named
+       the SS library in their driver lines, so they could not be read at TT
+       or FF.
+     - low
+     - The files of both grades and modes are written in a session of one
+       corner, and each clock's delays are corrected by its reference
+       register's offset from the mean.
+     - ``make check-handoff-sdc-top`` at SS, TT and FF (within 0.2 ps of the
+       mean) and ``make check-handoff-sdc-top-bad``.

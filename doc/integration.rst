@@ -26,12 +26,23 @@ synthesis infers on its enabled registers, and both levels were laid out
 again, so the pin positions, the clock arrivals and the slice's views differ
 from release 1.1's. What the SoC must change is listed in section 13.
 
+From release 1.3 the block is signed off at two grades on one layout, both at
+SS. The standard grade runs ``clk`` at 1.0625 GHz (941.2 ps) and the fast
+grade at 1.188 GHz (841.7 ps). Every die meets both grades, and no part is
+sorted by speed. Revision A1 is taken at both grades, and revision B belongs
+to the standard grade alone. The port budgets are the same in ps at both
+grades, and the SoC takes the hand-off SDC files of its own grade (section
+11).
+
 Every functional port is registered next to its edge. The behavior at the
 ports and registers is specified in *Sorocaba-HGA interface*, and the
 structure behind it in *Sorocaba-HGA specification*. Every figure below comes
 from run R12, ``make signoff`` on a clean checkout of commit ``6394827``, or
-from a script run afterwards on its databases. The parts of R12 and those
-scripts are named in the following table.
+from a script run afterwards on its databases, unless it names run T13-a or
+T13-b. Those two are development layouts of release 1.3's top at the fast
+grade (*Release 1.3: planned arrival of the top's register tree*), and no
+release run of 1.3 has been made yet. The parts of R12 and its scripts are
+named in the following table.
 
 ================ ======================================================= ==========================================
 Run              Command                                                 Input
@@ -207,55 +218,79 @@ The block has two clock pins on the north edge, listed in the following
 table. Timing assumes a ``BUFx8`` driving each clock pin, a ``BUFx2`` driving
 every other input and 5 fF on every output.
 
-=========== ============ ============ ==================================================
-Pin         SDC clock    Frequency    Use
-=========== ============ ============ ==================================================
-``clk``     ``core_clk`` 1.0625 GHz   slices, broadcast, arbiter, metadata, I/O registers
-``reg_clk`` ``reg_clk``  100 MHz      register port front end, asynchronous to ``clk``
-=========== ============ ============ ==================================================
+=========== ============ ============== ==================================================
+Pin         SDC clock    Frequency      Use
+=========== ============ ============== ==================================================
+``clk``     ``core_clk`` 1.0625 GHz,    slices, broadcast, arbiter, metadata, I/O registers
+                         1.188 GHz fast
+``reg_clk`` ``reg_clk``  100 MHz        register port front end, asynchronous to ``clk``
+=========== ============ ============== ==================================================
 
-The port budgets count from the mean clock arrival at the port registers
+The port budgets count from the mean clock arrival at the top's registers
 (*Sorocaba-HGA interface*, section 1). The SoC tree must therefore take that
 mean as the block's insertion delay when it balances the block against the
-input block and the compositor. The mean is measured by sign-off over the
-898 port registers on ``clk``. The insertion to every flop and SRAM is
-measured by the project's own script over 75,988 clock pins: the 1,316 flops
-of the top on ``clk``, and in each slice 9,318 flops and both clock pins of its
-eight SRAMs. The slice's clock gates are not counted as sinks, and the spare
-flops are not clock sinks, because their clock pins are tied low. Both figures
-are listed in the following table, with the specification's limits of 595 ps
-insertion and 100 ps skew.
+input block and the compositor. Sign-off measures the mean over the 1,316
+registers of the top on ``clk``, midway between the early and the late
+arrival, and holds the 898 port registers on ``clk`` to within 5% of the
+period of it (42.1 ps at the fast grade, 47.1 ps at the standard grade). The
+insertion to every flop and SRAM is measured by the project's own script over
+75,988 clock pins: the 1,316 flops of the top on ``clk``, and in each slice
+9,318 flops and both clock pins of its eight SRAMs. The slice's clock gates
+are not counted as sinks, and the spare flops are not clock sinks, because
+their clock pins are tied low.
 
-====== ============== ============== ================ ================ ================ =========
-Corner Port registers Port registers Port registers   All clock pins,  All clock pins,  Skew, ps,
-       mean, base     mean, B        mean, A1         base and A1      B (R12-own-eco), base / B
-       (R12-top), ps  (R12-eco), ps  (R12-top-a1), ps (R12-own,        ps
-                                                      R12-own-a1), ps
-====== ============== ============== ================ ================ ================ =========
-SS     412.2          416.6          412.2            402.1 to 432.0   404.6 to 434.7   29.9 / 30.2
-TT     316.8          320.7          316.8            302.3 to 330.2   304.6 to 332.5   27.9 / 27.9
-FF     261.6          265.1          261.6            242.6 to 273.8   245.1 to 275.9   31.3 / 30.8
-====== ============== ============== ================ ================ ================ =========
+From release 1.3 the top's registers are clocked at a planned arrival, the
+mean arrival at the slices' own registers, by a tree whose taps and delays
+are set against the slice pins (*Sorocaba-HGA specification*, section 8.2).
+The specification holds that mean within 15 ps of the slices' registers at
+SS, TT and FF, and the two layouts measured kept it within 12 ps. The figures
+of T13-a are listed in the following table, with the specification's limits
+of 595 ps insertion and 100 ps skew.
 
-The SS figures are judged and the others are given for information. The
-insertion is the latest arrival of the rising edge with the 5% late derate,
-and the skew is the spread of those arrivals. Revisions B and A1 leave the
-clock tree as it was, and revision A1's arrivals are the base's (R12-own-a1,
-R12-top-a1). Sign-off's frozen check finds revision B's clock tree unchanged
-as well, yet R12-own-eco measures its clock pins 2.1 to 2.7 ps later than the
-base's, and R12-eco its port registers' mean 3.5 to 4.4 ps later. No cause
-was isolated. At SS the latest port register
-(``u_reset_sync.slice_rst_n[4]``, which ends a top chain) is clocked 20.8 ps
-after the mean in the base revision (R12-top), 21.1 ps in revision B
-(R12-eco) and 20.8 ps in revision A1 (R12-top-a1). The 85 port registers on
-``reg_clk`` are reached at a mean of 57.2 ps at SS (R12-top) and need no
-balancing, because every path between ``reg_clk`` and ``clk`` crosses a
-synchronizer.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 20 22 10
 
-In release 1.1 the mean arrival at the port registers was 435.7 ps at SS,
-337.1 ps at TT and 279.7 ps at FF, and the insertion to every clock pin was at
-most 469.0 ps at SS (run R11). An SoC tree balanced for release 1.1 must be
-balanced again for release 1.2 (section 13).
+   * - Corner
+     - Top's registers' mean, ps
+     - Slices' registers' mean, ps
+     - Port registers off the mean, ps
+     - All clock pins (own script), ps
+     - Skew, ps
+   * - SS
+     - 373.4
+     - 381.9
+     - -13.4 to +13.2
+     - 360.4 to 401.8
+     - 41.4
+   * - TT
+     - 287.1
+     - 297.4
+     - -9.5 to +18.0
+     - 275.2 to 309.9
+     - 34.7
+   * - FF
+     - 238.0
+     - 249.8
+     - -13.8 to +20.1
+     - 226.2 to 259.2
+     - 32.9
+
+The means are sign-off's, read on its own extraction of T13-a. The flow's
+extraction, which the hand-off SPEF carries, reads the long clock wires
+faster and gives 356.4, 271.0 and 221.7 ps, and the project's insertion
+script reads those parasitics. The SS figures are judged and the others are
+given for information. The 142 registers on ``reg_clk`` are reached at a mean
+of 67.7 ps at SS and need no balancing, because every path between
+``reg_clk`` and ``clk`` crosses a synchronizer.
+
+The mean does not follow the placement as it did. On a second layout of the
+same netlist, placed at another density (T13-b), sign-off read it 12.6 ps
+earlier at SS, 11.6 ps at TT and 11.4 ps at FF, where one placement of
+release 1.2 and run R12 were 68.7 ps apart. Most of what is left is the
+trunk's routing, which put the slice clock pins 22.8 ps apart at SS on the two
+layouts. The insertion and the mean arrival must still be taken from the
+release that the SoC integrates.
 
 4. Resets and power-up
 ======================
@@ -525,21 +560,26 @@ views and A1's top GDS and netlist, with the base top's LEF, SPEF and SDC
 Both levels carry spare cells for a later metal-only fix. Each slice holds 25
 clusters of 18 cells on a 5 x 5 grid over its core. The top holds clusters of
 five, in four mixes taken in turn, placed where its own logic lies until every
-logic cell of the top is within 65 µm of one (*Sorocaba-HGA specification*,
-section 7.4). Release 1.2's top has 27 of them, in the edge strips and the
-channels, where release 1.1's had 16 clusters of 9. No cluster stands in the
-south rows kept for revision B. The cells and their counts are listed in the
-following table (``scripts/cells_by_kind.py`` on the routed DEFs of R12).
+logic cell of the top is within 57 µm of one, the reach of a fix at the fast
+grade's period (*Sorocaba-HGA specification*, section 7.4). The top of T13-a
+has 31 of them, where release 1.2's had 27, and its farthest logic cell stands
+50.7 µm from a cluster. No cluster stands in the south rows kept for
+revision B.
+
+The cells and their counts are listed in the following table
+(``scripts/cells_by_kind.py`` on the routed DEFs of R12's slice and T13-a's
+top).
 
 ======= ===== ===== ===== ===== ===== ==== ==== ==== ====== ===== ===== =====
 Level   INV   NAND2 NOR2  AOI21 OAI21 AO22 XOR2 BUF  DFFHQN TIEHI TIELO All
 ======= ===== ===== ===== ===== ===== ==== ==== ==== ====== ===== ===== =====
 slice   75    75    75    25    25    25   25   25   25     25    50    450
-top     21    21    21    7     7     6    7    6    6      6     27    135
+top     24    24    24    8     8     7    8    7    7      7     31    155
 ======= ===== ===== ===== ===== ===== ==== ==== ==== ====== ===== ===== =====
 
-The block holds 3,735 spare cells. They are named ``spare_<cluster>_<cell>``,
-use LVT, and are dont_touch together with their tie nets. Every input is tied
+With T13-a's top the block holds 3,755 spare cells. They are named
+``spare_<cluster>_<cell>``, use LVT, and are dont_touch together with their
+tie nets. Every input is tied
 low, the flops' clock pins included, and every output is left open, so an
 integrator sees them in the netlists and the GDS as cells with open outputs.
 They take no scan chain and are no sink of the clock tree. In revision A1 six
@@ -552,51 +592,86 @@ spares of the slice's cluster 22 are in use and drive the select.
 folder a level and revision, each with a ``SHA256SUMS`` file. The views are
 listed in the following table.
 
-================= ========================= ========================= ========================= ====================
-View              ``hga_slice``,            ``hga_top``               ``hga_top_eco``           ``hga_top_a1``
+================= ============================= ============================= ========================= ====================
+View              ``hga_slice``,                ``hga_top``                   ``hga_top_eco``           ``hga_top_a1``
                   ``hga_slice_a1``
-================= ========================= ========================= ========================= ====================
-GDS               ``hga_slice.gds``         ``hga_top.gds``           ``hga_top.gds``           ``hga_top.gds``
-LEF               ``hga_slice.lef``         ``hga_top.lef``           ``hga_top.lef``
+================= ============================= ============================= ========================= ====================
+GDS               ``hga_slice.gds``             ``hga_top.gds``               ``hga_top.gds``           ``hga_top.gds``
+LEF               ``hga_slice.lef``             ``hga_top.lef``               ``hga_top.lef``
 Liberty           ``hga_slice_ss.lib``,
                   ``hga_slice_tt.lib``,
                   ``hga_slice_ff.lib``
-netlist           ``hga_slice.v``           ``hga_top.v``             ``hga_top.v``             ``hga_top.v``
-SPEF              ``hga_slice_ss.spef``,    ``hga_top_ss.spef``,      ``hga_top_ss.spef``,
-                  ``_tt``, ``_ff``          ``_tt``, ``_ff``          ``_tt``, ``_ff``
-SDC               ``hga_slice.func.sdc``,   ``hga_top.func.sdc``,     ``hga_top.func.sdc``,
-                  ``hga_slice.shift.sdc``   ``hga_top.shift.sdc``     ``hga_top.shift.sdc``
-================= ========================= ========================= ========================= ====================
+netlist           ``hga_slice.v``               ``hga_top.v``                 ``hga_top.v``             ``hga_top.v``
+SPEF              ``hga_slice_ss.spef``,        ``hga_top_ss.spef``,          ``hga_top_ss.spef``,
+                  ``_tt``, ``_ff``              ``_tt``, ``_ff``              ``_tt``, ``_ff``
+SDC               ``hga_slice.func.sdc``,       ``hga_top.func.sdc``,         ``hga_top.func.sdc``,
+                  ``hga_slice.shift.sdc``,      ``hga_top.shift.sdc``,        ``hga_top.shift.sdc``
+                  ``hga_slice_fast.func.sdc``,  ``hga_top_fast.func.sdc``,
+                  ``hga_slice_fast.shift.sdc``  ``hga_top_fast.shift.sdc``
+================= ============================= ============================= ========================= ====================
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 are one extraction under three names and are identical. Sign-off times the
 slow and the fast corner on the same wires. Every SDC file is in ps.
 
-The slice's SDC files are the constraints that the router writes after the
-clock tree, one file a mode, and they stand alone: each holds the clock, the
-mode's setting of ``scan_en``, the derates and the port budgets against one
-reference register. Revision A1's two files are written by its metal-only
-change. From release 1.2 they hold the same ``set_case_analysis`` of
-``scan_en`` (0 in ``func``, 1 in ``shift``) and the same derates of the SRAM
-as the base slice's files, and each of the four files reads alone in the
-timer (``make check-handoff-sdc``, R12-a1-layout). A1's files differ from the
-base slice's in the library list and, in ``hga_slice.func.sdc``, in the
-reference register of the port budgets (``u_config.shadow_palette[120]``
-against ``u_stats.u_wave_engine.newest_word[16]``, which R12-slice clocks
-1.9 ps apart at SS).
+The slice has one SDC file for each grade and mode, named as the source
+constraints are: ``hga_slice.func.sdc`` and ``hga_slice.shift.sdc`` for the
+standard grade, ``hga_slice_fast.func.sdc`` and ``hga_slice_fast.shift.sdc``
+for the fast grade. The functional files set the core clock at 941.2 and
+841.7 ps, and the port budgets at 600 and 500 ps. The files stand alone: each
+holds the clock, the mode's setting of ``scan_en``, the derates and the port
+budgets against one reference register. They are written from the final
+database in a session of their own for each file, with the final stage's
+three corners loaded, and revision A1's files are written the same way from
+its database. ``make check-handoff-sdc`` reads each of the eight files alone in
+the timer and checks its case analysis, its derates and its period.
 
-The top's files are written after layout, and each port budget on ``clk`` is
-set against one reference pin, a register that the layout's own timing
-chooses (``u_reset_sync.slice_rst_n[6]`` in R12). Sign-off clocks that
-register 16.4 ps after the port registers' mean at SS, 13.1 ps at TT and
-9.8 ps at FF (R12-top), where release 1.1's reference was 2.8 ps before the
-mean at SS. Timed with these files, an input therefore keeps that much less
-slack than in sign-off, and an output that much more. Revision B's files
-differ from the base's only in the budgets of the ``fc_*`` and ``ro_*``
-ports and, in ``hga_top.shift.sdc``, in the reference register on ``clk``.
-Revision A1's top has no LEF, SPEF or SDC of its own, and R12-top-a1 and
-R12-own-a1 time it with the base top's constraints and parasitics. The top is
-delivered without a Liberty view of its own.
+On the routed slice of run R12 the session writes a standard functional file
+equal to the one that R12's final stage wrote, beyond its two header lines.
+Every file of a slice now takes the same reference register
+(``u_stats.u_wave_engine.newest_word[16]`` on R12's slice), where in release
+1.2 the shift file and A1's files took ``u_config.shadow_palette[120]``, which
+R12-slice clocks 1.9 ps apart at SS. Apart from that register, the standard
+shift file is the same as R12's.
+
+The top's SDC files are written for both grades and both modes, each from
+its source constraints in a session of one corner on the final netlist and
+parasitics, so that they read alone in the timer at SS, TT and FF and name
+no library. Scan shift runs at 100 MHz at either grade, so the two shift files
+are the same. Each port budget on a clock is set against one reference
+register, and the delays take out that register's offset from the mean
+arrival over all the top's registers on the clock. An input delay is the
+budget less the correction and an output delay the budget plus it. The
+register is the one whose offset changes least from corner to corner, and
+the header of each file names it with its offset at each corner.
+
+In T13-a the effective reference of each file stands as the following table
+shows, on the hand-off parasitics. On sign-off's own extraction the
+effective reference of ``core_clk`` stands +1.1 ps from the mean at SS and TT
+and +0.8 ps at FF.
+
+============ ==================================== ============ ============ ============ ============
+Clock        Reference register                   Correction   SS, ps       TT, ps       FF, ps
+============ ==================================== ============ ============ ============ ============
+``core_clk`` ``u_reset_sync.slice_rst_n[2]``      +5.1 ps      -0.10        +0.16        +0.03
+``reg_clk``  ``u_reg_frontend.cfg_rdata[14]``     -0.2 ps      -0.06        -0.06        -0.03
+============ ==================================== ============ ============ ============ ============
+
+``make check-handoff-sdc-top`` reads each of the four files alone at every
+corner and fails on any message of the timer, on a missing case analysis,
+period or derate, and on an effective reference more than 1 ps from the
+mean. ``make check-handoff-sdc-top-bad`` gives it the fast functional file
+with every ``core_clk`` port delay moved as a reference 3 ps after the mean
+would move it, and passes only when the check fails on that reference.
+Release 1.2's files named the reference that the router picked before its
+parasitics were read (16.4 ps after the mean at SS by sign-off), and their
+``set_driving_cell`` lines named the SS library, so they could not be read
+alone at TT or FF.
+
+Revision B's files are of the standard grade alone. Revision A1's top has no
+LEF, SPEF or SDC of its own and is timed with the base top's constraints and
+parasitics. The top is delivered without a Liberty
+view of its own.
 
 The slice's Liberty views carry timing and pin capacitance but no power
 data, so the SoC takes a slice's power from its sign-off figure (section 6).
@@ -624,8 +699,47 @@ flat. Flat timing across both levels gives +23.3 ps of setup slack at SS and
 +10.2 ps of hold slack at FF in every revision (R12-own, R12-own-eco,
 R12-own-a1).
 
-13. Changes from release 1.1
-============================
+13. Changes from earlier releases
+=================================
+
+13.1 Release 1.3
+----------------
+
+What an SoC that took release 1.2 must change for release 1.3 is listed in
+the following table. The ports, budgets in ps, edges, protocols and register
+map are unchanged. No release run of 1.3 has been made, so the figures of
+release 1.3 are those of the development layout T13-a.
+
+======================================= ===================== ===================== ================
+Figure                                  Release 1.2 (R12)     Release 1.3           Run
+======================================= ===================== ===================== ================
+grades at SS                            1.0625 GHz            1.0625 GHz            \-
+                                        (941.2 ps)            (941.2 ps) and
+                                                              1.188 GHz
+                                                              (841.7 ps)
+hand-off SDC files                      one set               one set a grade       \-
+                                                              (section 11)
+clock of the top's registers            built by the tree     planned arrival at    T13-a
+                                        builder against the   the slices'
+                                        slice branches        registers' mean
+mean arrival that the SoC balances      412.2 / 316.8 /       373.4 / 287.1 /       R12-top, T13-a
+to, SS / TT / FF                        261.6 ps (898 port    238.0 ps (1,316
+                                        registers)            registers of the
+                                                              top)
+spare cells of the top                  135 (27 clusters)     155 (31 clusters)     T13-a
+reference register of the top's         16.4 ps after         within 0.2 ps of      T13-a
+hand-off SDC against the mean, SS       the mean              the mean at SS, TT,
+                                                              FF
+======================================= ===================== ===================== ================
+
+The SoC clock tree must be balanced again to the mean arrival of section 3,
+taken from the release that the SoC integrates. A fast-grade SoC reads the
+``hga_slice_fast`` and ``hga_top_fast`` SDC files, and a standard-grade SoC
+the others. The layout, the netlists and the parasitics are the same at both
+grades.
+
+13.2 Release 1.2
+----------------
 
 What an SoC that took release 1.1 must change for release 1.2 is listed in
 the following table, from run R11 (commit ``e42579f``) and run R12. The
@@ -655,7 +769,7 @@ reference register of the top's         2.8 ps before         16.4 ps after     
 hand-off SDC against the mean, SS
 ======================================= ===================== ===================== ================
 
-Figures of revision B and revision A1 are given in sections 3 to 6. The SoC
+Figures of revision B and revision A1 are given in sections 4 to 6. The SoC
 clock tree must be balanced again to the new mean arrival at the port
 registers, which is 23.5 ps earlier at SS than in release 1.1, and the SoC
 timing takes the slice's new Liberty views, the pin positions of section 2

@@ -660,9 +660,13 @@ west. A back-to-back pair stands in the middle of the south edge. The waveform
 takes the west column and one east macro, the error map the other two east
 macros and the histogram the south pair. The pixel path runs north to south
 through the middle, and each update engine is placed between its macros and the
-pixel path. A column of three macros is 100.8 µm high. Rows narrower than
-14 µm beside a macro would get no tap cells, so such gaps carry a placement
-blockage and are used for routing only. The slice routes on M1 to M6.
+pixel path. A column of three macros is 100.8 µm high. Rows stop 2.16 µm short
+of a macro's sides, which leaves its M4 pins room for their vias, and two rows
+short of its ends. Rows narrower than 14 µm beside a macro would get no tap
+cells, so such gaps carry a placement blockage and are used for routing only.
+The rows that end beside the histogram pair and beside the west column get a
+supply strap pair of their own near their ends (section 12.1). The slice
+routes on M1 to M6.
 
 7.2 Top
 -------
@@ -915,7 +919,9 @@ Inside the slice the tree runs from the clock pin through the root gate and
 the three SRAM bank gates, and through the gates that synthesis infers on the
 enabled registers (section 12.3). Each inferred gate drives its flops directly
 or through at most three leaf buffers, so it adds one stage to its branch,
-which the tree builder balances against the free branches.
+which the tree builder balances against the free branches. Each buffer of
+the slice's tree keeps 18 sites (0.97 µm) clear on both sides, so that their
+current spreads over several rails and strap spans (section 12.1).
 
 8.2 Top registers
 -----------------
@@ -1431,8 +1437,11 @@ SRAM bank (histogram, error map, waveform).
 12.1 Supply grid and IR drop
 ----------------------------
 
-The slice grid has M1 rails and M5 and M6 straps, and its supply pins are its
-M6 straps. Macro grids on M5 reach the SRAMs' M4 supply pins. The top adds M7
+The slice grid has M1 and M2 rails on every row and VSS and VDD strap pairs
+on M5 and M6, and its supply pins are its M6 straps. On both layers the pairs
+repeat every 10.8 µm, starting 2.7 µm inside the core. An M5 strap is 120 nm
+wide with 72 nm to its partner, and an M6 strap 288 nm with 96 nm. Macro grids
+of M5 straps every 2.16 µm reach the SRAMs' M4 supply bars. The top adds M7
 straps, joined to the slices' M6 pins, and its supply pins are the M7 straps.
 The M7 straps come in VSS and VDD pairs every 10.8 µm, registered to each
 slice column so that one pair straddles the column's centre line, with one
@@ -1441,17 +1450,87 @@ current at the middle of its M6 pins, so the registration keeps that point
 within one pair's reach on mirrored and unmirrored slices alike. The band
 over the central channel stays free of straps for the late change.
 
+A cell's current runs along its rail to the nearest via stack under an M5
+strap. The rails are 18 nm wide, and at the sheet resistances that sign-off
+uses (1.268 Ω a square on M1, 0.832 Ω on M2) the two layers together have
+27.9 Ω/µm. A load between two straps is fed from both sides, so it sees at
+most a quarter pitch of rail, 2.7 µm or 75 Ω. The core straps stop at every
+SRAM's halo, and a row that ends there is fed from one side only, so a load
+at its end sees the whole run back to the last strap. Where the nearest
+strap of either net lies more than a quarter pitch from a row end inside the
+core, the grid therefore adds a strap pair 1 µm in from that end. The pair
+runs along the rows that it feeds and half an M6 pitch beyond them, so that
+it crosses an M6 strap of each net and takes no M5 tracks from the logic
+elsewhere. The row ends beside the SRAMs are given in the following table,
+with the rail that runs past the last strap of each net.
+
+=============================== ================ ================ =======================
+Rows                            Rail past the    Rail past the    Added pair (VSS, VDD)
+                                last strap,      last strap,
+                                VSS / VDD, µm    VSS / VDD, µm
+                                (regular grid)   (with the pair)
+=============================== ================ ================ =======================
+west of the first histogram     9.68 / 9.48      1.26 / 1.07      x = 55.18, 55.37 µm,
+SRAM                                                              y = 0.5 to 40.2 µm
+east of the second histogram    10.76 / 0.15     1.07 / 0.15      x = 80.28, 80.47 µm,
+SRAM                                                              y = 0.5 to 40.2 µm
+east of the west column         2.98 / 3.17      1.07 / 1.26      x = 12.45, 12.65 µm,
+                                                                  whole height
+west of the east column         1.90 / 1.71      1.90 / 1.71      none
+=============================== ================ ================ =======================
+
+The loads that set the drop are the clock tree's buffers. At the fast grade
+a tree buffer draws 11 µW on average and up to about 40 µW, against 0.8 µW
+for a flop and 0.002 µW for a hold buffer, whose data hardly toggle. Where the tree is
+dense the legalizer can set several of its buffers side by side in one row,
+which puts their current on one rail between two straps, so each tree buffer
+keeps 18 sites (0.97 µm) clear on both sides.
+
 The specification's 3% static IR-drop limit is divided into 1.5% inside a
 slice and 1.5% in the top, because the drops of the two levels add. Sign-off
-takes the drop at the typical supply of 0.7 V, so each share is 10.5 mV. Each SRAM is taken at 1.5 mW active, 12 mW a slice. The SRAM's
-Liberty view carries clock-pin energy of its own, 1.345 pJ on each edge of
-``rclk`` and ``wclk`` (5.7 mW at full activity), and 0.13 mW of leakage.
-Sign-off adds the 1.5 mW to whatever the view gives, which would count each
-SRAM at about 7.35 mW. The flow therefore reads a run-time copy of the view
-without its power data, so that each SRAM counts exactly 1.5 mW
-(*Sorocaba-HGA design review*, R10). Power figures that rest on that copy are
-estimates, and the slice's power and IR-drop figures will be measured by its
-sign-off run.
+takes the drop at the typical supply of 0.7 V, so each share is 10.5 mV.
+Each SRAM is taken at 1.5 mW active, 12 mW a slice. The SRAM's Liberty view
+carries clock-pin energy of its own, 1.345 pJ on each edge of ``rclk`` and
+``wclk`` (5.7 mW at full activity), and 0.13 mW of leakage. Sign-off adds the
+1.5 mW to whatever the view gives, which would count each SRAM at about
+7.35 mW. The flow therefore reads a run-time copy of the view without its
+power data, so that each SRAM counts exactly 1.5 mW (*Sorocaba-HGA design
+review*, R10). Power and IR-drop figures that rest on that copy are
+estimates.
+
+The slice's drop at both grades is given in the following table, from
+sign-off's power and IR checks on the workload run. The first column is the
+layout of release 1.2's slice scripts with the fast grade's synthesis and
+repair, the second the layout of release 1.3's scripts. Every figure of
+release 1.3 was measured on the same routed slice, whose DEF a build at the
+project's layout thread count repeats exactly.
+
+=============================== ====================== ======================
+Figure                          Release 1.2's scripts  Release 1.3's scripts
+=============================== ====================== ======================
+drop, fast grade, VDD / VSS     1.52% / 1.33%          0.65% / 0.61%
+                                (10.6 / 9.3 mV)        (4.6 / 4.3 mV)
+drop, standard grade, VDD / VSS 1.36% / 1.19%          0.58% / 0.55%
+                                (9.5 / 8.3 mV)         (4.1 / 3.8 mV)
+power, fast / standard grade    23.90 / 22.66 mW       24.12 / 22.87 mW
+=============================== ====================== ======================
+
+Before the change each of the five worst places of each net, at both
+grades, lay on a rail fed from one side beside a histogram SRAM, with a clock
+leaf buffer of 13 to 22 µW on it. With the added pairs the worst places at
+the fast grade are tree buffers between two straps, with 29 to 54 µW on the
+rail between the two stacks.
+
+The following picture shows the routed slice beside its drop maps at the
+fast grade, VDD in the middle and VSS on the right. Each map gives the worst
+drop of the cells in a square of 0.54 µm (one rail pitch of a net) on a
+scale from 0 to 1.5%, with a tick every 0.25%, and fills each SRAM with the
+drop at its own node. It is drawn by ``scripts/ir_map.py`` from the IR folder
+of the slice's fast-grade sign-off run and the picture of ``make
+image-slice``, reduced by half.
+
+.. image:: images/hga_slice_ir.png
+   :width: 600
 
 12.2 Where the power goes
 -------------------------

@@ -382,3 +382,87 @@ stage does not produce.
      - \-
      - \-
      - excerpts/own_checks_1_2.txt
+   * - R12's databases (``6394827``) timed at 841.7 ps
+     - slice, top, flat
+     - sign-off slack, clocks, electrical, sdc, constrained; flat path
+       endpoints
+     - -59.0 / -43.4 / -76.2 flat
+     - -13,454 / -279 / -146,814
+     - \-
+     - \-
+     - \-
+     - \-
+     - fast_grade_paths.rst
+   * - first slice laid out at the fast grade (S0, release 1.2's scripts)
+     - slice
+     - routed; sign-off slack and clocks (fast), slack and power
+       (standard), 22.66 mW standard
+     - +37.1 fast / +36.6 standard (flow's SS report +24.2)
+     - 0
+     - +8.5 (FF)
+     - \-
+     - \-
+     - \-
+     - slice_ir_drop.rst, fast_grade_paths.rst
+   * - slice IR trials S1 to S5
+     - slice
+     - routed; sign-off slack, and power and IR except S2 and S3
+     - +26.1 to +46.5 fast
+     - 0
+     - +6.6 to +9.6 (FF)
+     - \-
+     - \-
+     - \-
+     - slice_ir_drop.rst
+   * - S6, slice of release 1.3's scripts
+     - slice
+     - routed; sign-off slack, power and IR at both grades, IR 0.65 / 0.61%
+       fast; placement, macros, grid, routing, DRC (40 of 196 windows) and
+       LVS at the fast grade
+     - +40.2 fast / +39.7 standard
+     - 0
+     - +8.6 (FF)
+     - \-
+     - pass
+     - \-
+     - slice_ir_drop.rst
+   * - T13-base, top on the fast slice with ``cfa6b1e``'s clock stage
+     - top
+     - routed; sign-off slack and clocks at both grades
+     - -23.2 fast / +76.3 standard
+     - \-
+     - +11.8 (FF)
+     - \-
+     - \-
+     - \-
+     - top_clock_planned.rst
+   * - T13-a, top with the planned arrival
+     - top
+     - routed, hand-off views; sign-off slack and clocks at both grades
+     - +22.4 fast / +121.9 standard
+     - 0
+     - +13.5 (FF)
+     - \-
+     - \-
+     - \-
+     - top_clock_planned.rst
+   * - T13-b, T13-a placed at a density of 0.50
+     - top
+     - routed; sign-off slack and clocks (fast)
+     - +17.8 fast
+     - 0
+     - +12.6 (FF)
+     - \-
+     - \-
+     - \-
+     - top_clock_planned.rst
+   * - own checks on T13-base and T13-a
+     - both, flat
+     - routed netlists with parasitics
+     - +14.3 / +19.4 fast, +113.8 / +118.9 standard
+     - \-
+     - +10.0 (FF)
+     - \-
+     - \-
+     - \-
+     - top_clock_planned.rst
