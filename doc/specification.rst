@@ -8,12 +8,16 @@ Sorocaba-HGA specification
 Sorocaba-HGA is an eight-slice HDR gamut and luminance analyzer on the ASAP7
 PDK. It sits beside the video input block of a live-production video processor
 and feeds a reference-monitor compositor. Each slice serves one 12G-SDI input.
-It takes 4:2:2 Y'CbCr at up to one pixel per cycle of the 1.0625 GHz core
-clock (941.2 ps) and returns a false-color pixel stream at a constant latency of
+It takes 4:2:2 Y'CbCr at up to one pixel per cycle of the core clock and
+returns a false-color pixel stream at a constant latency of
 21 cycles. Behind the pixel path it accumulates a luminance histogram, an error
 map of gamut violations and a waveform raster in eight SRAM macros, and it
 finds the frame's MaxCLL and MaxFALL. A slice keeps the full rate of
 1.06 Gpixel/s even when every pixel of a frame falls into one histogram bin.
+
+One layout is signed off at two grades of the core clock, both at SS: the
+standard grade at 1.0625 GHz (941.2 ps) and, from release 1.3, the fast grade
+at 1.188 GHz (841.7 ps). Every die meets both (section 15).
 
 The design has two levels. ``hga_slice`` is hardened once and placed eight
 times. ``hga_top`` contains the eight slice instances ``u_slice_0`` to
@@ -1139,7 +1143,7 @@ path, and the 10% derate on the SRAM's typical-only view.
      - section 8
 
 The resets and the crossings are bounded by a maximum delay of one core period
-(0.94 ns).
+(0.94 ns). Section 15.2 derives the same budgets for the fast grade.
 
 10. Sizing
 ==========
@@ -1691,3 +1695,180 @@ on paths that had 117.7 ps of setup slack at SS. The routed A1 slice keeps
 49.2 ps on them. The record of the change is *Revision A1: overlay held off in
 zone 0* in ``runs/``.
 
+15. Fast grade
+==============
+
+15.1 Grades
+-----------
+
+From release 1.3 one layout is signed off at two core clocks, both at SS,
+0.63 V and 100 C. The standard grade runs at 1.0625 GHz (941.2 ps). The fast
+grade runs at 1.188 GHz (841.7 ps), twice the 594 MHz pixel clock of a
+12G-SDI stream, for a video pipeline that is clock-synchronous with its input
+block and compositor at that rate. Every die meets both, so nothing is sorted
+by speed. Revision A1 is taken at both grades. Revision B belongs to the
+standard-grade chip's floorplan and is signed off at the standard grade only.
+
+The targets of the two grades are listed in the following table. The port
+budgets are the neighbours' and stay the same in picoseconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Standard grade
+     - Fast grade
+   * - Core clock at SS, setup uncertainty, hold uncertainty
+     - 941.2 ps, 28 ps, 8 ps
+     - 841.7 ps, 28 ps, 8 ps
+   * - Port budgets (pixel, false color, readout and metadata, register
+       port)
+     - 330, 376, 425 ps, 4 ns
+     - the same
+   * - Crossing and asynchronous reset bound
+     - 940 ps
+     - 840 ps
+   * - Flat-field throughput a slice
+     - 1.06 Gpixel/s
+     - 1.18 Gpixel/s
+   * - Pixel latency
+     - constant, at most 22 cycles
+     - the same
+   * - Insertion delay, skew, port-register skew
+     - 595 ps, 100 ps, 47.1 ps
+     - 595 ps, 100 ps, 42.1 ps
+   * - Static IR drop, slice and top, and their sum per rail
+     - 1.5%, 1.5%, 3%
+     - the same, at the fast grade's power
+   * - SLVT share at each level
+     - 32%
+     - the same layout
+   * - Power on the workload run at TT, slice and whole block
+     - 23.9 mW, 194.0 mW
+     - 25.3 mW, 205.5 mW
+   * - Spare reach at the top
+     - 65 µm
+     - 57 µm, which binds the one layout
+
+15.2 Budgets at the fast grade
+------------------------------
+
+The budgets of section 9 are derived again for 841.7 ps in the following
+table, with the same allowances left out (5% OCV, which takes about 40 ps
+from a full-cycle path at this period, and the SRAM's 10% derate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Path
+     - Available, ps
+     - Spent on
+   * - register to register
+     - 841.7 - 28 = 813.7
+     - clock to output, logic, setup
+   * - ``pix_*`` to west input register
+     - 841.7 - 330 - 28 = 483.7
+     - port buffer, short wire, setup
+   * - east output register to ``fc_*``
+     - 841.7 - 376 - 28 = 437.7
+     - clock to output, port buffer
+   * - north registers to ``ro_*`` and ``meta_*``, and ``ro_ready`` in
+     - 841.7 - 425 - 28 = 388.7
+     - clock to output, wire, port buffer
+   * - top register to slice register across a slice pin
+     - 813.7, of which the slice keeps 313 and the top takes 500
+     - section 15.3
+   * - ``scan_*`` at the top in functional mode
+     - 200 outside, 613.7 inside
+     - port buffer, repeaters up the channel to a slice's chain
+   * - SRAM clock to read register, update loop
+     - 813.7
+     - as in section 9
+   * - crossings and asynchronous resets
+     - 840, latency ignored
+     - synchronizer input
+
+15.3 Boundary budgets
+---------------------
+
+The slice's constraints split a path across a slice pin between the two
+levels. Both ends take the same clock edge, because the top's registers are
+balanced to the slice's (section 8), so the split shares the period less the
+setup uncertainty. The slice's part is a port buffer, a short wire and the
+first or last register, which do not scale with the clock, so the slice keeps
+its 313 ps and the top's part falls from 600 to 500 ps. At the top, the
+functional-mode budget of the scan ports stays 200 ps: a scan input only
+feeds the scan input of a flop, whose path carries no data with ``scan_en``
+low, and the 613.7 ps left inside covers the repeaters from the south edge to
+a northern slice's chain (section 7.2).
+
+On release 1.2's layout the top's side of the broadcast into slice 7 took
+644.6 ps at SS, more than either budget, and passed at the standard grade
+only because the top's registers are clocked about 60 ps after the slice's
+registers that they feed (*Fast grade: setup paths by unit and class*,
+section 2.4). The budget binds the slice's own boundary paths, and flat
+timing of both levels judges the whole path.
+
+15.4 Path classes and measures
+------------------------------
+
+Release 1.2's layout was timed at 841.7 ps before any change, by sign-off on
+the routed slice and top and by the project's flat timing of both levels
+(*Fast grade: setup paths by unit and class*, section 2). Every failing
+endpoint of the slice is a multiplier with its sum in one stage of the
+pixel path or of the statistics preparation, so the cause is logic depth,
+with 826 to 832 ps of cell delay against 3 to 13 ps of wire. The top missed
+only on paths across the slice pins, where the top's registers were clocked
+56 to 70 ps after the slices' registers that they feed. Each class is given
+in the following table with its worst slack on release 1.2's layout, its
+cause and the measure taken for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 28 36
+
+   * - Class
+     - Worst on R12, flat, ps
+     - Cause
+     - Measure
+   * - register to register inside a unit and between units of the slice
+     - -76.2 (4,578 endpoints)
+     - a multiplier and its final adder in one stage (linearizer S12 and
+       S14, matrix S7, containment and luminance S16, preparation S5)
+     - synthesis and every repair at 841.7 ps, which map the stages for
+       speed, size them and take SLVT cells where the slack asks for them
+   * - read-modify-write loop and forwarding compare
+     - +19.0
+     - register, word select, 32-bit increment and saturation
+     - none needed; it gains from the same repair
+   * - clock-gate enables, SRAM read, write and address
+     - +52.6 or more
+     - none
+     - none
+   * - configuration broadcast into the slices, slice boundary in
+     - -6.2 and -1.2
+     - up to 644.6 ps on the top's side, and the top's registers clocked
+       after the slices'
+     - the top's register tree built to the slices' arrival (section 8.2)
+       and the top repaired at 841.7 ps
+   * - slice boundary out, ro_ready into the readout's enables, port
+       registers, scan ports in functional mode
+     - +8.4 or more
+     - wire across the channels
+     - the same repair
+   * - crossings and reset bounds
+     - +478.6
+     - none
+     - none
+
+The measures were taken in the following order, each judged at placement or
+on the routed database before the next was considered: synthesis and repair
+at the fast grade's period, the top's register tree to a planned arrival,
+then restructuring of the arithmetic in the RTL (a fraction narrowed to the
+bits that the segment count leaves, carry-save forms of the products, the
+products' final sums moved into the next stage), and useful skew last. The
+first two closed every class at both levels, so the RTL is that of release
+1.2 and no register was moved. The restructuring stays the next measure if
+a later change takes the margin away.

@@ -338,11 +338,13 @@ used.
 --------------------------------------
 
 A first slice was laid out with synthesis and every repair at the fast
-grade's constraints and everything else as in release 1.2. The flow's own SS
-report of that layout (``final.func.timing.rpt``) reads +23.8 ps worst setup
-and no negative slack at 841.7 ps. An earlier layout in the same build folder
-read +24.2 ps. Neither was timed by sign-off. In R12 the flow's own report
-read the slice 17.2 ps below sign-off (+23.3 against +40.5 ps).
+grade's constraints and everything else as in release 1.2 (run S0 of
+*Release 1.3: static IR drop of the slice*). The flow's own SS report of that layout
+read +24.2 ps worst setup at 841.7 ps. Sign-off's slack check of the same
+layout read +37.1 ps at 841.7 ps and +36.6 ps at 941.2 ps, with hold at
++8.5 ps, so every failing class of the slice closed without a change of the
+RTL. In R12 the flow's own report read the slice 17.2 ps below sign-off
+(+23.3 against +40.5 ps).
 
 3. Release 1.3's layout at 841.7 ps
 ===================================
@@ -355,10 +357,11 @@ TT and FF corners and revisions A1 and B were not broken down, and the
 slices' minimum period in the top view is not a path. The wire column holds
 the nets' own delay, and the load of each net is counted in the delay of the
 cell that drives it. The flat view carries the layout tool's timer and the
-flow's SPEF, which section 2.6 compares with sign-off's. The flat session
-reads its constraints before its parasitics, so the reference pins of its
-port budgets are chosen without wires. In a top-alone session read that way
-the reference became ``u_reset_sync.slice_rst_n[6]``, at 454.6 ps, against
+flow's SPEF, which section 2.6 compares with sign-off's. The flat session of
+these runs read its constraints before its parasitics, so the reference pins
+of its port budgets were chosen without wires. In a top-alone session read
+that way the reference became ``u_reset_sync.slice_rst_n[6]``, at 454.6 ps, against
 sign-off's ``u_metadata.meta_maxfall[45]`` at 412.2 ps, so the flat port
 classes (port registers, scan ports) are measured from a reference that
-differs from sign-off's.
+differs from sign-off's. The project's flat timing now reads the parasitics
+on both sides of its constraints, as sign-off does.
