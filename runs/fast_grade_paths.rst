@@ -349,6 +349,80 @@ RTL. In R12 the flow's own report read the slice 17.2 ps below sign-off
 3. Release 1.3's layout at 841.7 ps
 ===================================
 
+The release run R13 (commit ``399c02f``) laid the design out with synthesis
+and every repair at the fast grade, the slice's added strap pairs and the
+top's register tree built to a planned arrival. ``make path-classes`` was run
+on its sign-off runs of ``hga_slice_fast`` and ``hga_top_fast`` and on its
+routed netlists and SPEF, with R12's lists at 841.7 ps as the comparison.
+The three views are summed up in the following table.
+
+================================ ========= ======= ======== ============ ============
+View                             Endpoints Failing TNS (ns) Worst, R13   Worst, R12
+================================ ========= ======= ======== ============ ============
+slice (sign-off)                 20,157    0       0        +40.2 ps     -59.0 ps
+top, slices by their view        4,393     6       -0.024   -7.7 ps      -43.4 ps
+flat, both levels                163,137   0       0        +20.0 ps     -76.2 ps
+================================ ========= ======= ======== ============ ============
+
+The classes of the slice and of the flat netlist are given in the following
+table as their worst slack in ps.
+
+============================================= ========== ========== ==========
+Class                                         Slice, R13 Slice, R12 Flat, R13
+============================================= ========== ========== ==========
+register to register inside a unit            +49.5      -57.0      +39.9
+register to register between units            +54.0      -59.0      +46.6
+SRAM read data to register                    +492.9     +485.4     +491.9
+register to SRAM write port                   +183.5     +206.0     +180.8
+register to SRAM read address                 +343.5     +368.3     +345.1
+read-modify-write loop and forwarding compare +127.5     +37.6      +119.0
+clock-gate enable                             +122.1     +63.9      +111.5
+ro_ready into the readout's enables           +40.2      +48.9      \-
+configuration broadcast into the slices       +105.5     +101.9     +27.1
+slice boundary in                             +89.2      +46.8      +31.8
+slice boundary out                            +102.3     +98.7      +20.0
+port registers of the top                     \-         \-         +36.4
+clock crossing and reset bounds               \-         \-         +555.7
+scan ports in func mode                       +131.4     +139.6     +90.2
+scan chain (SI) in func mode                  +122.3     +121.5     +106.4
+============================================= ========== ========== ==========
+
+Every class of the slice closed by synthesis and repair at 841.7 ps, with the
+RTL of release 1.2: the arithmetic stages went from -59.0 to +49.5 ps, and
+the read-modify-write loop gained 90 ps from the same repair. The slice's
+SLVT share rose from 11.3% to 13.8% of its routed cells. Flat timing of both
+levels passes every class, the least margin on a path out of a slice
+(+20.0 ps).
+
+The top's view still misses on six paths across the pins of slices 4 and 7,
+as the following table gives them.
+
+======================================= ====== ====== ===== ===== ====== ======= ====== ======
+Class                                   Slack  Stages Cell  Wire  Launch Capture Credit Setup
+======================================= ====== ====== ===== ===== ====== ======= ====== ======
+configuration broadcast into the slices -7.7   11     501.8 122.1 398.8  170.6   +10.9  -19.8
+slice boundary in                       -2.3   9      486.2 110.5 390.7  170.6   +10.9  10.0
+slice boundary out                      -2.5   9      813.4 104.3 191.7  331.5   +10.9  49.2
+======================================= ====== ====== ===== ===== ====== ======= ====== ======
+
+The broadcast's ``bus_wdata[16]`` leaves the north strip 398.8 ps into the
+cycle and takes 624 ps through eleven repeaters to the north edge of slice 7
+in the southern row, against the 500 ps that the slice's constraints leave
+the top, and the slice's view adds 19.8 ps of setup at the pin, in which
+its own input path and hold buffers sit. The pixel input into slice 7 from
+the west strip and slice 4's false color into the east strip are the same
+case in the other two directions. The flow's own extraction, on which its
+repair works, read no path of the top below +16.2 ps at SS, so the repair
+left these paths alone, and flat timing of both levels, which follows each path into the
+slice's registers, passes them (+27.1, +31.8 and +20.0 ps). The top view
+is what sign-off judges, so ``hga_top_fast`` and ``hga_top_a1_fast`` stay
+open on these paths in R13. The measures left for them are, in order: the
+slice's boundary hold budget derived from the top's least launch delay
+instead of 0 ps, which would take the hold buffers out of the slice's input
+paths and their delay out of its view; a register for the southern row's
+broadcast in the south strip, which the broadcast's protocol allows; and the
+I/O registers of the slices farthest from their edge placed toward them.
+
 4. Not checked
 ==============
 
