@@ -82,27 +82,34 @@ if {$::sdc_grade eq "fast"} {
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 
+# Every input but scan comes from a top register, whose clock to output at FF
+# is at least 26 ps, so the slice checks hold from 25 ps after the mean and
+# leaves its inputs without hold buffers that would sit in its view's setup
+# arcs. The top's own hold check through the view, and flat hold timing of
+# both levels, judge the whole path.
+set boundary_hold 25
+
 # Pixels and false color
 set_input_delay  {*}$core_edge -max $boundary_delay [get_ports {pix_valid pix_data}]
-set_input_delay  {*}$core_edge -min 0               [get_ports {pix_valid pix_data}]
+set_input_delay  {*}$core_edge -min $boundary_hold   [get_ports {pix_valid pix_data}]
 set_output_delay {*}$core_edge -max $boundary_delay [get_ports {fc_valid fc_data}]
 set_output_delay {*}$core_edge -min 0               [get_ports {fc_valid fc_data}]
 
 # Record stream and metadata
 set_input_delay  {*}$core_edge -max $boundary_delay [get_ports ro_ready]
-set_input_delay  {*}$core_edge -min 0               [get_ports ro_ready]
+set_input_delay  {*}$core_edge -min $boundary_hold   [get_ports ro_ready]
 set_output_delay {*}$core_edge -max $boundary_delay [get_ports {ro_valid ro_data ro_last meta_valid meta_maxcll meta_maxfall}]
 set_output_delay {*}$core_edge -min 0               [get_ports {ro_valid ro_data ro_last meta_valid meta_maxcll meta_maxfall}]
 
 # Configuration broadcast and read return
 set_input_delay  {*}$core_edge -max $boundary_delay [get_ports {cfg_valid cfg_sel cfg_we cfg_addr cfg_wdata}]
-set_input_delay  {*}$core_edge -min 0               [get_ports {cfg_valid cfg_sel cfg_we cfg_addr cfg_wdata}]
+set_input_delay  {*}$core_edge -min $boundary_hold   [get_ports {cfg_valid cfg_sel cfg_we cfg_addr cfg_wdata}]
 set_output_delay {*}$core_edge -max $boundary_delay [get_ports {cfg_rdata cfg_rerr}]
 set_output_delay {*}$core_edge -min 0               [get_ports {cfg_rdata cfg_rerr}]
 
 # Reset, enable and slice number
 set_input_delay  {*}$core_edge -max $boundary_delay [get_ports {rst_n slice_en slice_id}]
-set_input_delay  {*}$core_edge -min 0               [get_ports {rst_n slice_en slice_id}]
+set_input_delay  {*}$core_edge -min $boundary_hold   [get_ports {rst_n slice_en slice_id}]
 
 # =============================================================================
 # Scan

@@ -51,7 +51,8 @@ lib   = { slow = "build/kit/fakeregfile_128x64.lib", typical = "build/kit/fakere
 
 # Boundary budgets of the hardened slice, as its constraints derive them: the
 # top's registers drive every input and capture every output over 600 ps of
-# the cycle, and scan shifts through the top's wiring in 3 ns
+# the cycle and hold inputs for 25 ps, and scan shifts through the top's
+# wiring in 3 ns
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
@@ -60,7 +61,7 @@ output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.6]
+input_ns  = [0.025, 0.6]
 output_ns = [0.0, 0.6]
 
 # Scan is swapped in after the floorplan and stitched after placement, so

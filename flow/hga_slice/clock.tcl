@@ -30,8 +30,11 @@ if {$scan_enable_loads > 32} {
 
 # Placement left some ports on logic gates and inverters. A buffer of its
 # own at every port gives the top the same load and drive whatever lies
-# behind it. The clock port gets the root buffer of the tree.
-buffer_ports -inputs -outputs
+# behind it. The clock port gets the root buffer of the tree. Outputs drive
+# the top's wires to the far strips, which a BUFx2 took 48 ps into at SS, so
+# they get a BUFx6f.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_L
 detailed_placement
 
 # =============================================================================
