@@ -1872,3 +1872,50 @@ products' final sums moved into the next stage), and useful skew last. The
 first two closed every class at both levels, so the RTL is that of release
 1.2 and no register was moved. The restructuring stays the next measure if
 a later change takes the margin away.
+
+15.5 Cost and outcome
+---------------------
+
+The measures' cost and what they reached are given in the following table,
+from release 1.2's run R12 and release 1.3's release run R13 (commit
+``399c02f``), both timed by sign-off at 841.7 ps. Power is sign-off's on the
+workload run at TT at each grade's own period.
+
+===================================== ============== ==============
+Figure                                R12            R13
+===================================== ============== ==============
+slice setup at 841.7 ps, SS           -59.0 ps       +40.2 ps
+top setup at 841.7 ps, SS             -43.4 ps       -7.7 ps
+flat setup at 841.7 ps, SS            -76.2 ps       +20.0 ps
+slice cells, routed, spares aside     40,675         42,515
+top cells, routed, spares aside       13,938         13,686
+SLVT share, slice / top, routed       11.3% / 22.7%  13.8% / 30.9%
+slice power, standard / fast grade    23.16 mW / \-  22.87 / 24.12 mW
+block power, standard / fast grade    188.4 mW / \-  186.1 / 196.5 mW
+===================================== ============== ==============
+
+The slice's arithmetic stages closed with 2.5 points more SLVT and about
+1,840 more cells, most of them repair buffers, and its power at the standard
+grade fell by 0.29 mW with the new placement and tree. The top took SLVT
+cells on the long paths across the die, up to 30.9% of its cells against the
+32% limit. Six paths across the pins of slices 4 and 7 still miss at the
+top, as the slice's view times them (section 15.3): the slice's input hold
+buffers sit in the view's setup arcs, and its ``BUFx2`` output port buffers
+drive the top's wires to the far strips. From commit ``3fe05ba`` the slice
+holds its inputs from 25 ps after the mean arrival, because every input but
+scan comes from a top register whose clock to output at FF is at least
+26 ps, and drives every output port with a ``BUFx6f``. On a development
+build these took the fast top to +0.8 ps (*Release 1.3: the fast grade's
+top across the slice pins*), which a release run must still confirm.
+
+15.6 Views of both grades
+-------------------------
+
+One layout serves both grades, so the GDS, LEF, netlists and SPEF of each
+level are the same files at both grades. The slice's Liberty views at SS,
+TT and FF serve both as well, because their arcs do not depend on the
+period, and every top is timed by them at either grade. The SDC files are
+the grade's own: ``hga_slice.func.sdc`` and ``hga_top.func.sdc`` for the
+standard grade, ``hga_slice_fast.func.sdc`` and ``hga_top_fast.func.sdc``
+for the fast grade, each with its shift file (*Sorocaba-HGA integration
+notes*, section 11).
