@@ -292,6 +292,25 @@ trunk's routing, which put the slice clock pins 22.8 ps apart at SS on the two
 layouts. The insertion and the mean arrival must still be taken from the
 release that the SoC integrates.
 
+Release 1.3's release run R13 (commit ``399c02f``) gave the figures in the
+following table. Sign-off's mean is over the top's 1,316 registers on
+``clk``, on its own extraction. The project's scripts read the flow's
+extraction: the top's registers stand 1.6, 3.2 and 4.4 ps before the
+slices' registers at SS, TT and FF (``make arrival-top``), and the slice
+clock pins are reached at 172.1, 133.6 and 111.9 ps. A release run of the
+current commit, whose slice ports changed after R13, gives the figures that
+the SoC must use.
+
+====== ================== ===================== ===================== ========
+Corner Sign-off's mean,   Port registers off    All clock pins (own   Skew,
+       ps                 the mean, ps (limit)  script), ps           ps
+====== ================== ===================== ===================== ========
+SS     369.9              24.2 (42.1 fast,      370.4 to 402.1        31.7
+                          47.1 standard)
+TT     282.7              26.4                  282.6 to 312.0        29.4
+FF     232.7              26.5                  228.9 to 259.4        30.5
+====== ================== ===================== ===================== ========
+
 4. Resets and power-up
 ======================
 
