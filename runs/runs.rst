@@ -466,3 +466,43 @@ stage does not produce.
      - \-
      - \-
      - top_clock_planned.rst
+   * - R13, ``make signoff`` on a clean clone of ``399c02f``, slices
+     - slice
+     - sign-off, four whole runs (both grades, base and A1)
+     - +39.7 standard / +40.2 fast
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 7,257.5
+     - release_1_3_signoff.rst
+   * - R13, tops
+     - top
+     - sign-off, five whole runs (both grades, base, B and A1)
+     - +91.8 standard / -7.7 fast
+     - -23.6 fast
+     - +14.3 (FF)
+     - 0
+     - 0
+     - \-
+     - release_1_3_signoff.rst
+   * - F1, slice inputs held from 25 ps after the mean
+     - both
+     - routed; sign-off slack at the fast grade
+     - -12.7 top / +38.8 slice, fast
+     - -12.7 top
+     - +9.3 (FF, slice)
+     - \-
+     - \-
+     - \-
+     - top_fast_boundary.rst
+   * - F2, F1 and ``BUFx6f`` output port buffers
+     - both
+     - routed; sign-off slack at the fast grade, flat timing
+     - +0.8 top / +32.2 slice / +20.0 flat, fast
+     - 0
+     - +14.1 top, +4.8 slice, +4.7 flat (FF)
+     - \-
+     - \-
+     - \-
+     - top_fast_boundary.rst
