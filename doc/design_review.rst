@@ -379,8 +379,10 @@ cases are listed in the following table.
        slice macro (``report``): ``hga_top`` and ``hga_top_eco`` the
        standard slice's, ``hga_top_a1`` A1's, ``hga_top_fast`` the fast
        slice's and ``hga_top_a1_fast`` A1's fast run.
-     - Each top's levels check in the release run, read back for the slice
-       run that it used.
+     - Each top's levels check in release run R13, read back for the slice
+       run that it used: ``hga_top`` read ``hga_slice``'s report and
+       ``hga_top_fast`` read ``hga_slice_fast``'s (*Release 1.3: make
+       signoff, run R13*, section 6).
    * - F2
      - The locked scoreboard computes the linearizer as section 3.4 states,
        truncating at each shift by 12. An expanded polynomial or a truncated
@@ -425,8 +427,10 @@ cases are listed in the following table.
      - medium
      - The reach is derived again from the fast grade's period (57 µm), and
        the top's clusters are chosen to cover every logic cell within 52 µm,
-       which takes 31 clusters of five (1.1% of the top's cells).
-     - ``make spare-reach`` at 57 µm (farthest top logic cell 50.7 µm) and
+       which took 31 clusters of five on a development layout and 33
+       (1.2% of the top's cells) in release run R13.
+     - ``make spare-reach`` at 57 µm (farthest top logic cell 51.1 µm in
+       R13) and
        ``make spare-reach-bad``.
    * - F6
      - The top's hand-off SDC files set the port budgets against one
