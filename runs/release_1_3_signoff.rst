@@ -445,3 +445,48 @@ Every own check passed, and each failed on its bad input. The four runs above
 and the standard grade's sums and tables must be made again, with room on the
 disk, before either grade can be signed off, and the fast top needs a fix for
 its six boundary paths first.
+
+8. Runs again after the disk filled
+===================================
+
+The disk of the machine filled at about 19:12, while ``hga_top_a1``,
+``hga_top_eco`` and ``hga_top_a1_fast`` were running, and their errors come
+from the machine, not from the design. Once 63 GB had been freed, each of the
+three was run again in R13's clone on R13's build, with the same command that
+``make signoff`` gives it (``signoff run CONFIG -j 7 --record``, ``-j 4`` for
+the third), side by side, and the standard grade's IR sums and power tables
+were made again with ``make ir-sum`` and ``make power-breakdown
+activity-by-unit power-breakdown-bad activity-by-unit-bad``. These runs are
+not part of a clean ``make signoff``, and the layout that they judge is
+R13's. Their results are given in the following table.
+
+=================== ================================================= =======================================
+Run                 Verdict                                           Figures
+=================== ================================================= =======================================
+``hga_top_eco``     SIGNOFF PASS, 30 checks passed                    setup +70.3 ps, hold +14.3 ps,
+                                                                      186.1 mW, IR 1.15% / 1.18%, 614 cells
+                                                                      changed (441 added, 159 resized, 14
+                                                                      moved, 2 removed), frozen 0 changes
+``hga_top_a1``      SIGNOFF PASS, 29 checks passed                    setup +91.9 ps, hold +14.3 ps,
+                                                                      186.1 mW, IR 1.02% / 1.04%, levels
+                                                                      read ``hga_slice_a1``'s report
+``hga_top_a1_fast`` slack FAIL, -7.6 ps at SS on the six paths of      the rest of the run had not ended
+                    ``hga_top_fast``                                  when this record was written
+IR sums             base 1.61% / 1.59%, revision B 1.73% / 1.73%      PASS, limit 3% per rail
+                    A1 1.61% / 1.59%
+power tables        12G-SDI estimate at 55.9%: 23.52 mW a slice,      PASS, with both bad inputs failing
+                    191.4 mW for the block
+=================== ================================================= =======================================
+
+The excerpts are ``excerpts/hga_top_eco_rerun_1_3.txt`` and
+``excerpts/hga_top_a1_rerun_1_3.txt``.
+
+9. After R13
+============
+
+The fast tops' six paths across the pins of slices 4 and 7 are answered by
+two changes to the slice at commit ``3fe05ba`` (*Release 1.3: the fast
+grade's top across the slice pins*), which took the fast top to +0.8 ps on a
+development build. They change the layout of both grades, so R13's verdicts
+are those of ``399c02f`` alone, and release 1.3 needs a release run of the
+current commit.
