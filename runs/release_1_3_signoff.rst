@@ -470,8 +470,8 @@ Run                 Verdict                                           Figures
 ``hga_top_a1``      SIGNOFF PASS, 29 checks passed                    setup +91.9 ps, hold +14.3 ps,
                                                                       186.1 mW, IR 1.02% / 1.04%, levels
                                                                       read ``hga_slice_a1``'s report
-``hga_top_a1_fast`` slack FAIL, -7.6 ps at SS on the six paths of      the rest of the run had not ended
-                    ``hga_top_fast``                                  when this record was written
+``hga_top_a1_fast`` slack FAIL, -7.6 ps at SS on the six              the rest of the run had not ended
+                    paths of ``hga_top_fast``                         when this record was written
 IR sums             base 1.61% / 1.59%, revision B 1.73% / 1.73%      PASS, limit 3% per rail
                     A1 1.61% / 1.59%
 power tables        12G-SDI estimate at 55.9%: 23.52 mW a slice,      PASS, with both bad inputs failing
