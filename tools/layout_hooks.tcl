@@ -10,6 +10,22 @@ proc layout_hook_setup {} {
     set_signoff_parts -noise_cures 0
 }
 
+# At the top, cell area counts for little (the strips and channels had
+# 32,000 um2 free, 19 times the top's logic), so laypnr's timing repair may
+# trade more area for slack than its default rate (RSZ-9933 had stopped it
+# at 1% of the period for 1.7% of area), and goes on to close every end
+# within reach once the worst one stops improving (RSZ-9945). laypnr keeps
+# the settings in the database.
+proc layout_hook_top_repair_options {} {
+    set_opt_config -area_per_period 20 -close_reachable 1
+}
+
+# Revision B's ECO keeps the repair's default rates, under which its cell
+# budget was set
+proc layout_hook_default_repair_options {} {
+    reset_opt_config -area_per_period -close_reachable
+}
+
 # With a skew limit, laypnr's timing repair may move registers between
 # leaves of the tree within it; without one it keeps the tree as built
 proc layout_hook_tree_options {} {
