@@ -28,6 +28,7 @@ set_extraction_rules_file $rules_file
 # Steps that take the router's own commands
 source $::env(LAYOUT_HOOKS)
 layout_hook_setup
+layout_hook_default_repair_options
 
 proc microns {value} {
     expr {$value / double([[ord::get_db_block] getDefUnits])}

@@ -18,6 +18,7 @@ set_extraction_rules_file $rules_file
 # Steps that take the router's own commands
 source $::env(LAYOUT_HOOKS)
 layout_hook_setup
+layout_hook_top_repair_options
 
 # =============================================================================
 # Global route
@@ -46,14 +47,44 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_vt_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Worst setup slack of the paths through a cell, at its output pins; empty
+# where no timed path passes
+proc cell_slack {inst} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+        if {$slack eq "" || $slack eq "INF" || [string is double -strict $slack] == 0} {
+            continue
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 # Long hops: repeaters of x4 and less that drive a load over 100 um away
 # become x6.
 # Sign-off read the slew at the end of such a wire far above the router's
 # own reading: 385 ps against a limit of 320 at the end of 139 um driven by
 # a BUFx2, where the router had read less than 240 ps.
+# Weak repeaters on timed paths: a repeater of x3 and less that drives a
+# load 40 um away or more, on a path with less than the setup margin, takes
+# the next drive (inverters x4, buffers x4f), and inverters over 100 um take
+# x6. At the fast grade the top's worst paths across the pins of slices 4
+# and 7 were chains of INVx1 and INVx2 over 45 to 92 um and an INVx2 over
+# 140 um, at 65 to 111 ps a stage with slews up to 176 ps, which sign-off
+# read 24 ps later than the router's extraction. Each keeps its threshold
+# voltage, so the SLVT share is unchanged. On the layout of the slice
+# boundary measures this took the fast top's sign-off slack from +14.6 to
+# +23.2 ps.
 set dbu       [$block getDefUnits]
 set long_hop  100
-set upsized   0
+set weak_hop  40
+set candidates {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
         continue
@@ -68,7 +99,7 @@ foreach net [$block getNets] {
         continue
     }
     set inst [$driver getInst]
-    if {[$inst isDoNotTouch] || ![regexp {^BUFx[234]_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> flavour]} {
+    if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV)x([1234])_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> kind size flavour]} {
         continue
     }
     set from  [$driver getBBox]
@@ -77,12 +108,71 @@ foreach net [$block getNets] {
         set box   [$iterm getBBox]
         set reach [expr {max($reach, abs([$box xCenter] - [$from xCenter]) + abs([$box yCenter] - [$from yCenter]))}]
     }
-    if {$reach > $long_hop * $dbu} {
-        replace_cell [get_cells [$inst getName]] BUFx6f_$flavour
-        incr upsized
+    set new_master ""
+    if {$kind eq "BUF" && $size >= 2 && $reach > $long_hop * $dbu} {
+        set new_master BUFx6f_$flavour
+    } elseif {$reach >= $weak_hop * $dbu} {
+        set slack [cell_slack $inst]
+        if {$slack ne "" && $slack < $setup_margin} {
+            if {$kind eq "INV" && $reach > $long_hop * $dbu} {
+                set new_master INVx6_$flavour
+            } elseif {$kind eq "INV" && $size <= 3} {
+                set new_master INVx4_$flavour
+            } elseif {$kind eq "BUF" && $size <= 3} {
+                set new_master BUFx4f_$flavour
+            }
+        }
+    }
+    if {$new_master ne ""} {
+        lappend candidates [list [$inst getName] $new_master]
     }
 }
-puts "repeaters made x6 for long hops: $upsized"
+set upsized 0
+foreach candidate $candidates {
+    lassign $candidate name new_master
+    replace_cell [get_cells $name] $new_master
+    incr upsized
+}
+puts "repeaters upsized for long and weak hops: $upsized"
+
+# Threshold voltages back where slack allows. The repairs of placement and
+# of the tree choose SLVT cells on estimates, and the later repairs leave
+# many of their paths with slack: without this step the routed top held
+# 33.3% SLVT cells, over the specification's 32%. A combinational SLVT cell
+# whose worst path keeps more than the setup margin and 80 ps in hand
+# becomes its LVT twin, the cells with most slack first, each read again
+# after the swaps before it. Sizes and registers stay; the swaps only slow
+# paths, so hold gains. With 40 ps in hand the fast grade's sign-off slack
+# fell from +34.5 to +20.3 ps at 12.4% SLVT; with 80 it kept +35.0 ps at
+# 18.5%, and with 150 +34.1 ps at 27.4%.
+set vt_floor [expr {$setup_margin + 80}]
+set vt_candidates {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isSequential] || ![$master isCore] \
+            || ![regexp {^(\w+)_ASAP7_75t_SL$} [$master getName] -> base]} {
+        continue
+    }
+    set twin ${base}_ASAP7_75t_L
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+        continue
+    }
+    set slack [cell_slack $inst]
+    if {$slack ne "" && $slack > $vt_floor} {
+        lappend vt_candidates [list [$inst getName] $slack $twin]
+    }
+}
+set swapped 0
+foreach candidate [lsort -real -decreasing -index 1 $vt_candidates] {
+    lassign $candidate name slack twin
+    set inst [$block findInst $name]
+    set slack [cell_slack $inst]
+    if {$slack ne "" && $slack > $vt_floor} {
+        replace_cell [get_cells $name] $twin
+        incr swapped
+    }
+}
+puts "SLVT cells made LVT where slack allows: $swapped of [llength $vt_candidates] candidates"
 
 detailed_placement
 global_route -end_incremental
