@@ -140,10 +140,17 @@ SLICE_CHECK_ARGS = --level hga_slice --settings $(SLICE_DIR)/reports/placed.sett
 TOP_CHECK_ARGS   = --level hga_top --settings $(TOP_DIR)/reports/placed.settings \
                    $(addprefix --lef ,$(LEF_FILES) $(SLICE_DIR)/views/hga_slice.lef)
 
-measure-slice: $(SLICE_DIR)/placed.def
+# The shares and utilization are those of the routed level, which carries
+# every cell that the tree and the repairs added: on the layout of release
+# 1.3's slice boundary measures the top held 25.4% SLVT cells placed and
+# 33.3% routed. Revision B and A1 name their own routed DEF.
+SLICE_MEASURE_DEF ?= $(SLICE_DIR)/final.def
+TOP_MEASURE_DEF   ?= $(TOP_DIR)/final.def
+
+measure-slice: $(SLICE_MEASURE_DEF)
 	python3 scripts/measure_slice.py --def $< $(addprefix --lef ,$(LEF_FILES))
 
-measure-top: $(TOP_DIR)/placed.def $(SLICE_DIR)/views/hga_slice.lef
+measure-top: $(TOP_MEASURE_DEF) $(SLICE_DIR)/views/hga_slice.lef
 	python3 scripts/measure_top.py --def $< $(addprefix --lef ,$(LEF_FILES) $(SLICE_DIR)/views/hga_slice.lef)
 
 check-floorplan: check-floorplan-slice check-floorplan-top

@@ -147,9 +147,10 @@ routed_base=(SLICE_NETLIST=$BUILD/hga_slice/final.v TOP_NETLIST=$BUILD/hga_top/f
 routed_eco=(SLICE_NETLIST=$BUILD/hga_slice/final.v TOP_NETLIST=$BUILD/hga_top_eco/final.v
             SLICE_SPEF=$BUILD/hga_slice/final.spef TOP_SPEF=$BUILD/hga_top_eco/final.spef
             TOP_SDC_DIR=$BUILD/hga_top_eco/constraints TOP_CHAINS=$BUILD/hga_top_eco/reports/scan_chains.rpt
-            OWN_DIR=$BUILD/own_eco)
+            TOP_MEASURE_DEF=$BUILD/hga_top_eco/final.def OWN_DIR=$BUILD/own_eco)
 routed_a1=(SLICE_NETLIST=$BUILD/hga_slice_a1/final.v TOP_NETLIST=$BUILD/hga_top_a1/final.v
-           SLICE_SPEF=$BUILD/hga_slice_a1/final.spef TOP_SPEF=$BUILD/hga_top/final.spef)
+           SLICE_SPEF=$BUILD/hga_slice_a1/final.spef TOP_SPEF=$BUILD/hga_top/final.spef
+           SLICE_MEASURE_DEF=$BUILD/hga_slice_a1/final.def)
 
 # The layout checks of each revision run once, at the standard grade when it
 # is named. The fast grade then adds its own flat timing alone.
