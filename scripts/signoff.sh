@@ -74,7 +74,22 @@ SIGNOFF_THREADS=${SIGNOFF_THREADS:-12}
 PAIRED_THREADS=(${PAIRED_THREADS:-7 6})
 OWN_THREADS=${OWN_THREADS:-2}
 
+# Free space before anything starts: the nine whole runs and the layout took
+# 34 GB under build/ in release run R13, whose disk filled near its end. The
+# run stops here, with the figure, unless MIN_FREE_GB (default 60) are free
+# on the file system that holds build/.
+MIN_FREE_GB=${MIN_FREE_GB:-60}
 if [ $LIST = 0 ]; then
+    mkdir -p "$BUILD"
+    free_kb=$(df -Pk "$BUILD/" | awk 'NR == 2 { print $4 }')
+    if ! [[ "$free_kb" =~ ^[0-9]+$ ]]; then
+        echo "signoff.sh: could not read the free space under $BUILD/"
+        exit 2
+    fi
+    if [ $((free_kb / 1048576)) -lt "$MIN_FREE_GB" ]; then
+        echo "signoff.sh: $((free_kb / 1048576)) GB free under $BUILD/, $MIN_FREE_GB GB needed (MIN_FREE_GB)"
+        exit 2
+    fi
     rm -rf "$LOGS"
     mkdir -p "$LOGS"
 fi
