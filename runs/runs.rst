@@ -506,3 +506,63 @@ stage does not produce.
      - \-
      - \-
      - top_fast_boundary.rst
+   * - F3, clean build of ``74fcbf2`` (F2's scripts)
+     - both
+     - routed; sign-off slack at the fast grade
+     - +14.6 top / +32.2 slice, fast
+     - 0
+     - +14.5 top, +4.75 slice (FF)
+     - \-
+     - \-
+     - \-
+     - top_fast_boundary.rst
+   * - F4, F3 and weak repeaters on timed long hops upsized
+     - top
+     - routed; sign-off slack at the fast grade
+     - +23.2 fast
+     - 0
+     - +14.6 (FF)
+     - \-
+     - \-
+     - \-
+     - top_fast_boundary.rst
+   * - F5, F4 and the top's repair at its area rate
+     - top
+     - routed; sign-off slack at the fast grade
+     - +34.5 fast
+     - 0
+     - +12.6 (FF)
+     - \-
+     - \-
+     - \-
+     - top_fast_boundary.rst
+   * - F6, F5 and SLVT to LVT with 100 ps in hand
+     - top
+     - routed; sign-off slack and electrical at both grades, revision B
+     - +20.3 fast / +119.8 standard / B +27.9
+     - 0
+     - +12.6 (FF)
+     - \-
+     - \-
+     - \-
+     - top_fast_boundary.rst
+   * - F7, F5 and SLVT to LVT with 140 ps in hand (committed)
+     - top
+     - routed; sign-off slack at both grades, A1 fast, revision B
+     - +35.0 fast / +134.5 standard / A1 +35.0 fast / B +8.7
+     - 0
+     - +14.5, B +9.9 (FF)
+     - \-
+     - \-
+     - \-
+     - top_fast_boundary.rst
+   * - F8, F5 and SLVT to LVT with 210 ps in hand
+     - top
+     - routed; sign-off slack at the fast grade
+     - +34.1 fast
+     - 0
+     - +14.5 (FF)
+     - \-
+     - \-
+     - \-
+     - top_fast_boundary.rst

@@ -53,16 +53,65 @@ timing of F2's two levels gave +20.0 ps of setup at 841.7 ps and +4.7 ps of
 hold at FF, the hold on a scan path inside the slice (``s8_scaled``), where
 the slice alone read +4.8 ps.
 
-3. State
+3. Attempt 3: drive and threshold voltage at the top
+====================================================
+
+A clean build of the committed scripts after F2 (commit ``74fcbf2``, the
+same slice and top scripts as F2) was made at both 4 and 8 layout threads;
+the two gave the same routed DEF of slice and top, byte for byte. Its slice
+timed as F2's (sign-off slack at the fast grade +32.2 ps, hold +4.75 ps),
+but its top gave +14.6 ps of setup, not F2's +0.8 ps. F2's top had been
+laid out stage by stage on F1's build, and the cause of the difference was
+not isolated. The same build's routed top held 33.3% SLVT cells, over the
+specification's 32%, where its placed top held 25.4% and the project's own
+measurement read only the placed DEF; the measurement now reads the routed
+DEF of each level and revision.
+
+Sign-off's worst paths on that build were the broadcast and pixel paths of
+slices 4 and 7 and slice 6's readout into the north strip. Each was a chain
+of ``INVx1`` and ``INVx2`` repeaters over 45 to 92 um of M7, with one
+``INVx2`` over 140 um, at 65 to 111 ps a stage and slews up to 176 ps,
+which the router's extraction read some 24 ps earlier than sign-off. The
+router's repair had stopped with the paths 27 ps under its 60 ps margin,
+reporting that further steps cost more area than its default rate allows,
+while the top's strips and channels had 32,000 um2 free.
+
+The measures were laid out on copies of that build, the top alone, and
+timed by sign-off's ``--only slack`` (``electrical`` too where given); the
+table gives sign-off's setup and hold slack and the routed top's SLVT share.
+
+==== ================================================================ ============ =========== ==========
+Run  Change on the top's routing stage                                Setup, ps    Hold, ps    SLVT
+==== ================================================================ ============ =========== ==========
+F3   none (clean build of ``74fcbf2``)                                +14.6        +14.5       33.3%
+F4   repeaters of x3 and less over 40 um on paths under the margin    +23.2        +14.6       33.2%
+     take the next drive, inverters over 100 um x6
+F5   F4, and the repair at the top's area rate, closing every end     +34.5        +12.6       33.3%
+     within reach
+F6   F5, and combinational SLVT cells with over 100 ps in hand         +20.3        +12.6       12.4%
+     made LVT
+F7   F5, with 140 ps in hand for the swap (committed)                 +35.0        +14.5       18.5%
+F8   F5, with 210 ps in hand for the swap                             +34.1        +14.5       27.4%
+==== ================================================================ ============ =========== ==========
+
+F4 sized 611 weak repeaters beside the 1,152 long-hop buffers that the
+stage already made x6; F5's repair, with those, left 649. F6 swapped 2,782
+of the top's SLVT cells, and its worst path became slice 6's ``ro_data[56]``
+through an LVT ``AO332x2`` of 169 ps, so F7 keeps SLVT wherever a path has
+less than 140 ps in the router's reading; it swapped 1,965 cells. F6 had
+given the standard top +119.8 ps and revision B +27.9 ps, both with the
+electrical check passed. On F7's
+layout sign-off's slack check gave, at the standard grade, the top +134.5 ps
+(R13 +91.8 ps) and revision B +8.7 ps with hold +9.9 ps (R13 +3.8 ps and
++14.3 ps), and at the fast grade A1's top +35.0 ps with hold +14.5 ps. The
+electrical check passed on F7's top and on revision B. Revision B's ECO
+changed 402 cells on F7's top (401 added, 1 removed). None of these runs
+is a whole sign-off run, and power and IR drop were not measured in them.
+
+4. State
 ========
 
-F2's two changes are committed after R13. They move the layout of both
-grades, so every configuration must be signed off again in a release run
-before release 1.3 is declared; none of F2's figures is a sign-off run's
-whole verdict. The margins of F2 are thin: the top's least setup slack is
-+0.8 ps, on slice 7's ``ro_data[113]`` into the arbiter, the boundary paths
-of the southern row stand between +0.8 and +11 ps, and the slice's hold
-+4.8 ps. If a release run of F2 misses, the measures left are a register in
-the south strip for the southern row's broadcast and record streams, which
-their valid and ready protocols allow, and the pixel I/O registers of slices
-4 and 7 placed toward them.
+F7's measures are committed, and the pending rows of the fast tops were
+taken out, so the next clean ``make signoff`` judges them. The thin
+margins left are revision B's setup (+8.7 ps in F7), which stands on its
+ECO's output paths to the south edge, and the slice's hold (+4.75 ps).
