@@ -463,7 +463,7 @@ R13's. Their results are given in the following table.
 =================== ================================================= =======================================
 Run                 Verdict                                           Figures
 =================== ================================================= =======================================
-``hga_top_eco``     SIGNOFF PASS, 30 checks passed                    setup +70.3 ps, hold +14.3 ps,
+``hga_top_eco``     SIGNOFF PASS, 30 checks passed                    setup +3.8 ps, hold +14.3 ps,
                                                                       186.1 mW, IR 1.15% / 1.18%, 614 cells
                                                                       changed (441 added, 159 resized, 14
                                                                       moved, 2 removed), frozen 0 changes
