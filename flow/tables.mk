@@ -51,17 +51,23 @@ cells-by-kind: $(SLICE_DIR)/cells_by_kind.rpt $(TOP_DIR)/cells_by_kind.rpt
 # =============================================================================
 
 # The farthest placement row point and logic cell from a spare cluster, on
-# the placed DEF of each level. Either level fails when a logic cell lies
-# beyond the reach of a one-cycle fix at the fast grade's period.
+# the routed DEF of each level and revision (SLICE_MEASURE_DEF and
+# TOP_MEASURE_DEF, as for the measurements), which holds the port buffers and
+# every repair cell that a later fix may meet. Either level fails when a
+# logic cell lies beyond the reach of a one-cycle fix at the fast grade's
+# period. Release run R14 read it on the placed DEF, where the top's port
+# buffers are not yet; on its routed top 53 port buffers of the west strip
+# lay up to 60.2 um from a cluster.
 SPARE_REACH_UM := 57
 SPARE_TOP_ARGS  = --def $(TOP_DIR)/placed.def --partition hga_slice \
                   $(addprefix --lef ,$(LEF_FILES) $(SLICE_DIR)/views/hga_slice.lef)
 
 .PHONY: spare-reach spare-reach-bad
-spare-reach: $(SLICE_DIR)/placed.def $(TOP_DIR)/placed.def $(SLICE_DIR)/views/hga_slice.lef
-	python3 scripts/spare_reach.py --def $(SLICE_DIR)/placed.def $(addprefix --lef ,$(LEF_FILES)) \
+spare-reach: $(SLICE_MEASURE_DEF) $(TOP_MEASURE_DEF) $(SLICE_DIR)/views/hga_slice.lef
+	python3 scripts/spare_reach.py --def $(SLICE_MEASURE_DEF) $(addprefix --lef ,$(LEF_FILES)) \
 	    --reach $(SPARE_REACH_UM)
-	python3 scripts/spare_reach.py $(SPARE_TOP_ARGS) --reach $(SPARE_REACH_UM)
+	python3 scripts/spare_reach.py --def $(TOP_MEASURE_DEF) --partition hga_slice \
+	    $(addprefix --lef ,$(LEF_FILES) $(SLICE_DIR)/views/hga_slice.lef) --reach $(SPARE_REACH_UM)
 
 # Bad input: a reach of 1 um, which almost every top cell lies beyond. The
 # target passes only when the script fails on the reach.

@@ -85,6 +85,21 @@ foreach x $logic_xs y $logic_ys {
     }
 }
 
+# The port buffers that later stages put beside the top's pins are top
+# logic too, so each signal pin counts as a cell to cover. Without them the
+# routed top of release run R14 held 53 port buffers of the west strip up to
+# 60.2 um from a cluster, beyond the reach of 57 um.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend logic_xs [$box xCenter]
+        lappend logic_ys [$box yCenter]
+    }
+}
+
 set dbu [$block getDefUnits]
 set point_distance [expr {$spare_point_distance * $dbu}]
 set chosen [list $first]
