@@ -297,9 +297,8 @@ following table. Sign-off's mean is over the top's 1,316 registers on
 ``clk``, on its own extraction. The project's scripts read the flow's
 extraction: the top's registers stand 1.6, 3.2 and 4.4 ps before the
 slices' registers at SS, TT and FF (``make arrival-top``), and the slice
-clock pins are reached at 172.1, 133.6 and 111.9 ps. A release run of the
-current commit, whose slice ports changed after R13, gives the figures that
-the SoC must use.
+clock pins are reached at 172.1, 133.6 and 111.9 ps. R13's slice ports
+changed after it.
 
 ====== ================== ===================== ===================== ========
 Corner Sign-off's mean,   Port registers off    All clock pins (own   Skew,
@@ -310,6 +309,31 @@ SS     369.9              24.2 (42.1 fast,      370.4 to 402.1        31.7
 TT     282.7              26.4                  282.6 to 312.0        29.4
 FF     232.7              26.5                  228.9 to 259.4        30.5
 ====== ================== ===================== ===================== ========
+
+Release run R14 (commit ``6cef2bd``) gave the figures in the following
+table, on a new layout of both levels. Sign-off's mean and port-register
+skew are those of ``hga_top_fast``, whose tree is the same at both grades.
+The project's scripts read the flow's extraction: the top's registers stand
+3.9, 4.9 and 6.9 ps before the slices' registers at SS, TT and FF, within
+the tolerance of 15 ps, and the slice clock pins are reached at 173.4, 135.2
+and 113.6 ps (``make arrival-top``). The top's registers spread from 32.8 ps
+before their mean to 8.4 ps after it at SS, which sets the skew of every
+clock pin at 56.2 ps; a clean build of the scripts before R14's last top
+measures had the same spread (-35.4 to +8.2 ps), and no cause was isolated.
+
+====== ================== ===================== ===================== ========
+Corner Sign-off's mean,   Port registers off    All clock pins (own   Skew,
+       ps                 the mean, ps (limit)  script), ps           ps
+====== ================== ===================== ===================== ========
+SS     363.4              34.9 (42.1 fast,      343.2 to 399.4        56.2
+                          47.1 standard)
+TT     276.3              23.8                  262.4 to 303.1        40.7
+FF     226.4              17.9                  215.6 to 250.6        35.0
+====== ================== ===================== ===================== ========
+
+A change of the top after R14 moves its spare clusters (*Sorocaba-HGA
+specification*, section 7.4) and so its placement; the release run that
+signs it off gives its figures again.
 
 4. Resets and power-up
 ======================

@@ -836,8 +836,13 @@ the cell nearest the centroid of the top's cells. Each next one must cover the
 cell farthest from every cluster so far, and of every fourth cell within
 52 µm of it, the one that brings the most uncovered cells within 52 µm is
 taken. Clusters are added until no cell is more than 52 µm from a cluster
-point. On the placement of run T13-a this needs 31 clusters, where a cluster
-at the farthest cell itself, the choice of release 1.2, needed 35. The other
+point. The port buffers that the clock stage puts beside the top's pins come
+after the clusters, so every signal pin counts as a cell to cover too, and
+the reach is judged on the routed layout of each level and revision, port
+buffers and repair cells included. Before this, on release run R14's routed
+top, 53 port buffers of the west strip lay up to 60.2 µm from a cluster. On
+the placement of run T13-a the cells alone needed 31 clusters, where a
+cluster at the farthest cell itself, the choice of release 1.2, needed 35. The other
 5 µm of the reach cover the move to the nearest window, searched 8 µm in x
 and y and at most 40% full as in the slice, and the spread of the cluster.
 The rows kept free in the south strip for the late change lie under a
@@ -1858,6 +1863,14 @@ cause and the measure taken for it.
      - +8.4 or more
      - wire across the channels
      - the same repair
+   * - the top's long hops across the die into and out of the southern
+       row (slices 4, 6 and 7)
+     - found on release 1.3's first layouts, -7.7 at the top's view
+     - chains of x1 and x2 inverters over 45 to 140 um of M7, and a repair
+       that stopped at its default rate of area for slack
+     - weak repeaters on timed hops of 40 um or more take the next drive,
+       and the top's repair trades area at the top's own rate, since its
+       strips are mostly free (section 15.5)
    * - crossings and reset bounds
      - +478.6
      - none
@@ -1866,47 +1879,56 @@ cause and the measure taken for it.
 The measures were taken in the following order, each judged at placement or
 on the routed database before the next was considered: synthesis and repair
 at the fast grade's period, the top's register tree to a planned arrival,
-then restructuring of the arithmetic in the RTL (a fraction narrowed to the
+the slice's input hold and output drive at its boundary, the top's repeater
+drive and repair rate, then restructuring of the arithmetic in the RTL (a fraction narrowed to the
 bits that the segment count leaves, carry-save forms of the products, the
 products' final sums moved into the next stage), and useful skew last. The
-first two closed every class at both levels, so the RTL is that of release
-1.2 and no register was moved. The restructuring stays the next measure if
+physical measures closed every class at both levels, so the RTL is that of
+release 1.2 and no register was moved. The restructuring stays the next measure if
 a later change takes the margin away.
 
 15.5 Cost and outcome
 ---------------------
 
 The measures' cost and what they reached are given in the following table,
-from release 1.2's run R12 and release 1.3's release run R13 (commit
-``399c02f``), both timed by sign-off at 841.7 ps. Power is sign-off's on the
-workload run at TT at each grade's own period.
+from release 1.2's run R12 and release 1.3's release runs R13 (commit
+``399c02f``) and R14 (commit ``6cef2bd``), all timed by sign-off at
+841.7 ps. Power is sign-off's on the workload run at TT at each grade's own
+period.
 
-===================================== ============== ==============
-Figure                                R12            R13
-===================================== ============== ==============
-slice setup at 841.7 ps, SS           -59.0 ps       +40.2 ps
-top setup at 841.7 ps, SS             -43.4 ps       -7.7 ps
-flat setup at 841.7 ps, SS            -76.2 ps       +20.0 ps
-slice cells, routed, spares aside     40,675         42,515
-top cells, routed, spares aside       13,938         13,686
-SLVT share, slice / top, routed       11.3% / 22.7%  13.8% / 30.9%
-slice power, standard / fast grade    23.16 mW / \-  22.87 / 24.12 mW
-block power, standard / fast grade    188.4 mW / \-  186.1 / 196.5 mW
-===================================== ============== ==============
+===================================== ============== ============== ==============
+Figure                                R12            R13            R14
+===================================== ============== ============== ==============
+slice setup at 841.7 ps, SS           -59.0 ps       +40.2 ps       +32.2 ps
+top setup at 841.7 ps, SS             -43.4 ps       -7.7 ps        +35.0 ps
+flat setup at 841.7 ps, SS            -76.2 ps       +20.0 ps       +38.2 ps
+slice cells, routed, spares aside     40,675         42,515         42,338
+top cells, routed, spares aside       13,938         13,686         13,296
+SLVT share, slice / top, routed       11.3% / 22.7%  13.8% / 30.9%  13.7% / 18.5%
+slice power, standard / fast grade    23.16 mW / \-  22.87 / 24.12  22.62 / 23.85
+                                                     mW             mW
+block power, standard / fast grade    188.4 mW / \-  186.1 / 196.5  184.2 / 194.4
+                                                     mW             mW
+===================================== ============== ============== ==============
 
-The slice's arithmetic stages closed with 2.5 points more SLVT and about
-1,840 more cells, most of them repair buffers, and its power at the standard
-grade fell by 0.29 mW with the new placement and tree. The top took SLVT
-cells on the long paths across the die, up to 30.9% of its cells against the
-32% limit. Six paths across the pins of slices 4 and 7 still miss at the
-top, as the slice's view times them (section 15.3): the slice's input hold
-buffers sit in the view's setup arcs, and its ``BUFx2`` output port buffers
-drive the top's wires to the far strips. From commit ``3fe05ba`` the slice
+The slice's arithmetic stages closed with 2.4 points more SLVT and
+1,663 more cells than in R12, most of them repair buffers. R13 left six
+paths across the pins of slices 4 and 7 missing at the top, as the slice's
+view times them (section 15.3). Two slice measures followed: the slice
 holds its inputs from 25 ps after the mean arrival, because every input but
 scan comes from a top register whose clock to output at FF is at least
-26 ps, and drives every output port with a ``BUFx6f``. On a development
-build these took the fast top to +0.8 ps (*Release 1.3: the fast grade's
-top across the slice pins*), which a release run must still confirm.
+26 ps, which took 130 hold buffers out of its input paths and its view, and
+drives every output port with a ``BUFx6f``. The slice's hold at FF fell
+from +8.6 to +4.8 ps with them. Three top measures followed, in its routing
+stage: repeaters of x3 and less that drive 40 µm or more on a path under
+the setup margin take the next drive; the repair trades area for slack at
+the top's own rate, since its strips are mostly free; and combinational
+SLVT cells whose paths keep 140 ps in the router's reading become LVT. The
+first two took the fast top from +14.6 to +34.5 ps on a development layout,
+and the third brought the routed top's SLVT share from 33.3% to 18.5% at
++35.0 ps, with 1.9 and 2.1 mW less power for the block at the two grades (*Release
+1.3: the fast grade's top across the slice pins*). The share that the swap
+leaves follows the placement, and was 30.4% on a later development layout.
 
 15.6 Views of both grades
 -------------------------
