@@ -1926,8 +1926,10 @@ the top's own rate, since its strips are mostly free; and combinational
 SLVT cells whose paths keep 140 ps in the router's reading become LVT. The
 first two took the fast top from +14.6 to +34.5 ps on a development layout,
 and the third brought the routed top's SLVT share from 33.3% to 18.5% at
-+35.0 ps, with 1.9 and 2.1 mW less power for the block at the two grades (*Release
-1.3: the fast grade's top across the slice pins*). The share that the swap
++35.0 ps (*Release 1.3: the fast grade's top across the slice pins*). The
+block's power fell by 1.9 and 2.1 mW at the two grades against R13, from
+the slices, whose clock network takes 0.27 mW less at the standard grade;
+the top's own logic rose by 0.06 and 0.07 mW. The share that the swap
 leaves follows the placement, and was 30.4% on a later development layout.
 
 15.6 Views of both grades
