@@ -22,7 +22,11 @@ of the statement of work, and the power goals of both grades, against the
 figure measured for each revision at each grade.
 
 Every figure comes from run R13, ``make signoff`` on a clean checkout of
-commit ``399c02f``, or from a script run afterwards on its databases. The
+commit ``399c02f``, or from a script run afterwards on its databases.
+Release 1.3's second release run, R14 on commit ``6cef2bd``, signed off all
+nine configurations on a new layout; its figures, compared with R13's
+target by target, are in *Release 1.3: make signoff, run R14*, and this
+summary is brought to them when release 1.3 is declared. The
 parts of R13 and those scripts are named in the following table.
 
 ================== ============================================================ ==========================================
