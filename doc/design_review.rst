@@ -429,9 +429,10 @@ cases are listed in the following table.
        the top's clusters are chosen to cover every logic cell within 52 µm,
        which took 31 clusters of five on a development layout and 33
        (1.2% of the top's cells) in release run R13.
-     - ``make spare-reach`` at 57 µm (farthest top logic cell 51.1 µm in
-       R13) and
-       ``make spare-reach-bad``.
+     - ``make spare-reach`` at 57 µm and ``make spare-reach-bad``. R13 and
+       R14 read it on the placed DEF (farthest top logic cell 51.1 and
+       51.7 µm); read on R14's routed top it fails, with 53 port buffers of
+       the west strip up to 60.2 µm from a cluster (F7).
    * - F6
      - The top's hand-off SDC files set the port budgets against one
        register, which R12 clocked 16.4 ps after the mean at SS, and named
@@ -443,3 +444,18 @@ cases are listed in the following table.
        register's offset from the mean.
      - ``make check-handoff-sdc-top`` at SS, TT and FF (within 0.2 ps of the
        mean) and ``make check-handoff-sdc-top-bad``.
+   * - F7
+     - The project's SLVT share, utilization and spare reach were read on
+       the placed DEF, which holds neither the tree, the port buffers nor
+       the later repairs' cells; the routed top of the scripts before R14's
+       last top measures held 33.3% SLVT cells where its placed DEF held
+       25.4%, and R14's routed top holds port buffers beyond the spare
+       reach.
+     - high
+     - The measurements and the spare reach read the routed DEF of each
+       level and revision; the top's routing stage makes SLVT cells with
+       140 ps in hand LVT; the top's spare clusters cover its signal pins.
+     - ``make measure-slice measure-top spare-reach`` on the routed DEFs in
+       ``make signoff`` from commit ``5e15bcc``; on R14's routed top
+       ``make spare-reach`` fails (53 cells beyond 57 µm), and on the
+       development layout F9 it passes (51.2 µm, 30.4% SLVT).
