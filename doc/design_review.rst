@@ -455,7 +455,7 @@ cases are listed in the following table.
      - The measurements and the spare reach read the routed DEF of each
        level and revision; the top's routing stage makes SLVT cells with
        140 ps in hand LVT; the top's spare clusters cover its signal pins.
-     - ``make measure-slice measure-top spare-reach`` on the routed DEFs in
-       ``make signoff`` from commit ``5e15bcc``; on R14's routed top
-       ``make spare-reach`` fails (53 cells beyond 57 µm), and on the
-       development layout F9 it passes (51.2 µm, 30.4% SLVT).
+     - ``make measure-slice measure-top`` on the routed DEFs in R14 (top
+       18.5% SLVT), and ``make spare-reach`` on them from commit
+       ``5e15bcc``: on R14's routed top it fails (53 cells beyond 57 µm),
+       and on the development layout F9 it passes (51.2 µm, 30.4% SLVT).
