@@ -566,3 +566,24 @@ stage does not produce.
      - \-
      - \-
      - top_fast_boundary.rst
+   * - F9, spare clusters cover the top's signal pins (committed)
+     - top
+     - routed; sign-off slack at both grades, A1 fast, revision B; spare
+       reach on the routed DEF
+     - +25.8 fast / +125.3 standard / A1 +25.8 fast / B +23.3
+     - 0
+     - +13.7 (FF)
+     - \-
+     - \-
+     - \-
+     - top_fast_boundary.rst
+   * - F10, F9 and SLVT to LVT until the share is under 26%
+     - top
+     - routed; sign-off slack at the fast grade
+     - +6.1 fast
+     - 0
+     - +13.8 (FF)
+     - \-
+     - \-
+     - \-
+     - top_fast_boundary.rst

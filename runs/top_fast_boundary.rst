@@ -108,10 +108,46 @@ electrical check passed on F7's top and on revision B. Revision B's ECO
 changed 402 cells on F7's top (401 added, 1 removed). None of these runs
 is a whole sign-off run, and power and IR drop were not measured in them.
 
-4. State
+4. Release run R14 and the spare reach
+======================================
+
+Release run R14 laid out F7's commit again from a clean clone, with the same
+routed DEF of slice and top byte for byte, and every fast configuration
+passed (*Release 1.3: make signoff, run R14*). Its own spare-reach check
+still read the placed DEF; read on the routed top, 53 port buffers of the
+west strip, which the clock stage adds beside the pins after the clusters
+are placed, lay more than 57 um and up to 60.2 um from a cluster.
+The check now reads the routed DEF of each level and revision, and the
+top's clusters are chosen to cover its signal pins as well as its placed
+cells. Two development layouts of the top followed, on F7's build, each
+timed by sign-off's ``--only slack``.
+
+==== ================================================================ ============ =========== ==========
+Run  Change                                                           Setup, ps    Hold, ps    SLVT
+==== ================================================================ ============ =========== ==========
+F9   spare clusters cover the signal pins too (committed)             +25.8        +13.7       30.4%
+F10  F9, and further SLVT cells with 100 ps in hand made LVT until    +6.1         +13.8       25.9%
+     the share is under 26% (not kept)
+==== ================================================================ ============ =========== ==========
+
+F9 placed 31 clusters, where R14 has 32, and every routed top cell, port
+buffers included, lies within 51.2 um of one, in the base and in revision
+B. Its placement differs from R14's, and the swap step then found 977 SLVT
+cells with 140 ps in hand where R14's top had 2,514, so the routed top keeps
+30.4% SLVT cells, under the specification's 32% but close to it. F10 brought
+the share to 25.9% at the cost of 19.7 ps of the fast top's setup slack and
+was not kept. On F9's layout sign-off's slack check gave the standard top
++125.3 ps, revision B +23.3 ps (hold +13.7 ps, electrical passed), A1's fast
+top +25.8 ps, and the fast top's electrical check passed. Revision B's ECO
+changed 402 cells (401 added, 1 removed). Power, IR drop and the rest of
+the sign-off checks were not run on F9.
+
+5. State
 ========
 
-F7's measures are committed, and the pending rows of the fast tops were
-taken out, so the next clean ``make signoff`` judges them. The thin
-margins left are revision B's setup (+8.7 ps in F7), which stands on its
-ECO's output paths to the south edge, and the slice's hold (+4.75 ps).
+R14 signs off every configuration at both grades, but its top misses the
+spare reach on the routed layout, so release 1.3 is not declared on it.
+F9's spare clusters are committed after R14 and change the top's layout;
+the next step is a clean ``make signoff`` of that commit. The thin margins
+are the slice's hold (+4.75 ps in R14) and, on F9, the top's SLVT share
+(30.4%).
