@@ -587,3 +587,23 @@ stage does not produce.
      - \-
      - \-
      - top_fast_boundary.rst
+   * - R14, slices
+     - slice
+     - sign-off, four whole runs (both grades, base and A1)
+     - +31.7 standard / +32.2 fast
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 7,227.9
+     - release_1_3_r14.rst
+   * - R14, tops
+     - top
+     - sign-off, five whole runs (both grades, base, B and A1)
+     - +134.5 standard / +35.0 fast / B +8.7
+     - 0
+     - +14.5, B +9.9 (FF)
+     - 0
+     - 0
+     - 1,837.2
+     - release_1_3_r14.rst
