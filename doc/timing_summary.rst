@@ -23,8 +23,9 @@ figure measured for each revision at each grade.
 
 Every figure comes from run R13, ``make signoff`` on a clean checkout of
 commit ``399c02f``, or from a script run afterwards on its databases.
-Release 1.3's second release run, R14 on commit ``6cef2bd``, signed off all
-nine configurations on a new layout; its figures, compared with R13's
+Release 1.3's second release run, R14 on commit ``6cef2bd``, signed off
+eight of the nine configurations on a new layout, revision B failing its
+port-register skew; its figures, compared with R13's
 target by target, are in *Release 1.3: make signoff, run R14*, and this
 summary is brought to them when release 1.3 is declared. The
 parts of R13 and those scripts are named in the following table.

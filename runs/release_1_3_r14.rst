@@ -283,8 +283,8 @@ hold them. Read on R14's routed DEFs with the same script, the slice's
 farthest cell lies 35.7 µm from a cluster, but 53 cells of the top's west
 strip lie more than 57 µm away, the farthest ``port_buffer9762`` at 60.2 µm,
 in the base and in revision B alike. R14 therefore misses the specification's
-spare reach of 57 µm (section 7.4) at the top, although every one of its
-checks as run passed. The check now reads the routed DEF of each level and
+spare reach of 57 µm (section 7.4) at the top, although its own checks as
+run passed. The check now reads the routed DEF of each level and
 revision (``flow/tables.mk``), and the top's clusters are chosen to cover its
 signal pins as well (``flow/hga_top/place.tcl``, commit ``5e15bcc``). That
 changes the top's layout, so R14 cannot sign it off, and release 1.3 is not

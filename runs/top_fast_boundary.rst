@@ -145,8 +145,9 @@ the sign-off checks were not run on F9.
 5. State
 ========
 
-R14 signs off every configuration at both grades, but its top misses the
-spare reach on the routed layout, so release 1.3 is not declared on it.
+R14 signs off eight of the nine configurations, both fast tops among them;
+revision B misses its port-register skew (54.5 ps against 47.1 ps), and the
+routed top misses the spare reach, so release 1.3 is not declared on it.
 F9's spare clusters are committed after R14 and change the top's layout;
 the next step is a clean ``make signoff`` of that commit. The thin margins
 are the slice's hold (+4.75 ps in R14) and, on F9, the top's SLVT share
