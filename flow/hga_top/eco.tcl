@@ -225,6 +225,137 @@ if {$band_high - $band_low < 20 * $dbu} {
     error "the M7 band is [microns [expr {$band_high - $band_low}]] um wide, too narrow for the readout stream"
 }
 
+# =============================================================================
+# Tracks beside the clock tree
+# =============================================================================
+
+# The readout stream runs down the same strap-free band as the clock trunk.
+# New wires on the M7 tracks beside a trunk couple onto it and slow the
+# frozen tree: in release run R14 the ECO's repeater nets ran on the next
+# track beside the north and south heads and the trunk for 145 um, and the
+# top's registers arrived 15 to 55 ps later than on the base. While the ECO
+# routes, the four tracks either side of every clock wire on M7 are held by
+# obstructions wherever the base leaves them free, and the obstructions come
+# out again before the database is written. With one track held, wires three
+# to five tracks away still raised the trunk's extracted capacitance from
+# 13.3 to 18.2 fF on a development layout; with four it read 13.4 fF, and
+# the base's own wires two tracks beside the heads stay where they are.
+# Each obstruction is shaped as a minimum-width wire on its track, since a
+# wider one takes the wide-metal spacing and drives the router to move the
+# trunk, and stops short of the segment's ends, where the vias' landings
+# are. Nets with a non-default rule keep their neighbours off by its wider
+# spacing, so only the trunk and the heads without one are held.
+proc hold_clock_tracks {block} {
+    set layer   [[[ord::get_db] getTech] findLayer M7]
+    set pitch   [$layer getPitch]
+    set half    [expr {[$layer getWidth] / 2}]
+    set spacing [$layer getSpacing]
+    set trim    [expr {[$block getDefUnits] / 2}]
+    set margin  [expr {[$block getDefUnits] / 10}]
+
+    # Tracks to hold: x, low end, high end
+    set wanted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" ||
+            [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set itr   [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $itr begin [$net getWire]
+        while {[$itr next $shape]} {
+            if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+                continue
+            }
+            # M7 runs vertically only
+            set low  [expr {[$shape yMin] + $trim}]
+            set high [expr {[$shape yMax] - $trim}]
+            if {[$shape getDY] <= [$shape getDX] || $high <= $low} {
+                continue
+            }
+            set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            foreach offset {-4 -3 -2 -1 1 2 3 4} {
+                lappend wanted [list [expr {$centre + $offset * $pitch}] $low $high]
+            }
+        }
+    }
+
+    # What the base already draws on M7 near those tracks, vias included
+    set tracks [lsort -unique -integer [lmap entry $wanted {lindex $entry 0}]]
+    set taken [dict create]
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        set itr   [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $itr begin [$net getWire]
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || ([$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer)} {
+                    continue
+                }
+            } elseif {[$shape getTechLayer] ne $layer} {
+                continue
+            }
+            foreach track $tracks {
+                if {[$shape xMin] < $track + $half + $spacing && [$shape xMax] > $track - $half - $spacing} {
+                    dict lappend taken $track [list [expr {[$shape yMin] - $margin}] [expr {[$shape yMax] + $margin}]]
+                }
+            }
+        }
+    }
+
+    foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} {
+                    continue
+                }
+                foreach track $tracks {
+                    if {[$box xMin] < $track + $half + $spacing && [$box xMax] > $track - $half - $spacing} {
+                        dict lappend taken $track [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+                    }
+                }
+            }
+        }
+    }
+
+    # Free stretches of each wanted track
+    set held {}
+    foreach entry $wanted {
+        lassign $entry track low high
+        set pieces [list [list $low $high]]
+        if {[dict exists $taken $track]} {
+            foreach span [dict get $taken $track] {
+                lassign $span from to
+                set next {}
+                foreach piece $pieces {
+                    lassign $piece a b
+                    if {$to <= $a || $from >= $b} {
+                        lappend next $piece
+                        continue
+                    }
+                    if {$from > $a} { lappend next [list $a $from] }
+                    if {$to < $b}   { lappend next [list $to $b] }
+                }
+                set pieces $next
+            }
+        }
+        foreach piece $pieces {
+            lassign $piece a b
+            if {$b - $a >= 2 * $trim} {
+                lappend held [odb::dbObstruction_create $block $layer \
+                    [expr {$track - $half}] $a [expr {$track + $half}] $b]
+            }
+        }
+    }
+    puts "M7 tracks held beside the clock tree: [llength $held] obstructions on [llength $tracks] tracks"
+    return $held
+}
+set clock_track_holds [hold_clock_tracks $block]
+
 global_route -start_incremental
 
 # =============================================================================
@@ -477,6 +608,14 @@ dict for {name cell} $base_cells {
 puts $file "cells $counts"
 close $file
 puts "cells $counts"
+
+# The tracks beside the clock tree are free again
+foreach obstruction $clock_track_holds {
+    odb::dbObstruction_destroy $obstruction
+}
+if {[llength [$block getObstructions]]} {
+    error "[llength [$block getObstructions]] obstructions left in the routed database"
+}
 
 global_connect
 check_supplies $block
