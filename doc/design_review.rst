@@ -459,3 +459,18 @@ cases are listed in the following table.
        18.5% SLVT), and ``make spare-reach`` on them from commit
        ``5e15bcc``: on R14's routed top it fails (53 cells beyond 57 µm),
        and on the development layout F9 it passes (51.2 µm, 30.4% SLVT).
+   * - F8
+     - Revision B's readout stream runs down the M7 band that also carries
+       the frozen clock trunk and heads, which have no non-default rule. In
+       R14 the ECO's router put stream wires on the next tracks beside them
+       for 145 µm; the coupling made the top's registers 15 to 55 ps later
+       than on the base and revision B failed sign-off's port-register skew
+       (54.5 ps of 47.1 ps), with the tree's cells and wires unchanged.
+     - high
+     - While the ECO routes, the four M7 tracks either side of those clock
+       wires are held by obstructions wherever the base leaves them free,
+       and taken out before the database is written (section 13).
+     - Sign-off's ``clocks`` check of ``hga_top_eco``: on the development
+       layout F9 with the measure, port-register skew 16.6 ps at SS and the
+       trunk's capacitance back to the base's (*Release 1.3: revision B's
+       wires beside the frozen clock tree*); the release run after it.

@@ -1662,6 +1662,15 @@ enough for hold. Revision B's constraints are the base's with the two budgets
 changed, and its output path to the south edge has 941.2 - 470 - 28 = 443 ps
 from the mean clock arrival (section 9).
 
+The band is shared with the clock trunk and the north and south heads,
+whose M7 wires carry no non-default rule. While the ECO routes, the four M7
+tracks on either side of those wires are held wherever the base leaves
+them free, so that the stream adds no coupling to the frozen tree. Without
+it, release run R14's stream ran on the next track beside the north head
+for 145 µm, the top's registers arrived 15 to 55 ps later than on the base,
+and revision B's port-register skew reached 54.5 ps of 47.1 ps (record
+*Release 1.3: revision B's wires beside the frozen clock tree*).
+
 14. Revision A1
 ===============
 

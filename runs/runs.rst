@@ -607,3 +607,36 @@ stage does not produce.
      - 0
      - 1,837.2
      - release_1_3_r14.rst
+   * - F9-B, revision B on F9 as the ECO stood before E4
+     - top
+     - routed ECO; sign-off clocks (port-register skew 14.0 ps at SS)
+     - +23.3 B
+     - 0
+     - +13.7 (FF)
+     - \-
+     - 0
+     - \-
+     - eco_clock_tracks.rst
+   * - E1 to E3, revision B on F9 with one or two M7 tracks held beside the
+       clock tree
+     - top
+     - routed ECO; the flow's extraction only (E1 moved the trunk)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - eco_clock_tracks.rst
+   * - E4, revision B on F9 with four M7 tracks held beside the clock tree
+       (committed)
+     - top
+     - routed ECO; sign-off clocks (port-register skew 16.6 ps at SS),
+       slack and electrical
+     - +32.1 B
+     - 0
+     - +13.7 (FF)
+     - \-
+     - 0
+     - \-
+     - eco_clock_tracks.rst
