@@ -331,9 +331,31 @@ TT     276.3              23.8                  262.4 to 303.1        40.7
 FF     226.4              17.9                  215.6 to 250.6        35.0
 ====== ================== ===================== ===================== ========
 
-A change of the top after R14 moves its spare clusters (*Sorocaba-HGA
-specification*, section 7.4) and so its placement; the release run that
-signs it off gives its figures again.
+Release run R15 (commit ``33b86bf``) gave the figures in the following
+table, on the top's layout whose spare clusters cover its signal pins
+(*Sorocaba-HGA specification*, section 7.4); the slice is R14's. Sign-off's
+mean and port-register skew are those of ``hga_top``, whose tree is the
+same at both grades. The project's scripts read the flow's extraction: the
+top's registers stand 3.2 and 1.7 ps after the slices' registers at SS and
+TT and 0.6 ps before them at FF, within the tolerance of 15 ps, and the
+slice clock pins are reached at 168.2, 130.8 and 109.7 ps
+(``make arrival-top``). The top's registers spread from 8.6 ps before their
+mean to 7.3 ps after it at SS. These are the figures of the release.
+
+====== ================== ===================== ===================== ========
+Corner Sign-off's mean,   Port registers off    All clock pins (own   Skew,
+       ps                 the mean, ps (limit)  script), ps           ps
+====== ================== ===================== ===================== ========
+SS     363.8              12.4 (42.1 fast,      366.2 to 391.0        24.8
+                          47.1 standard)
+TT     277.5              16.3                  278.4 to 297.7        19.3
+FF     228.5              19.8                  226.2 to 249.5        23.3
+====== ================== ===================== ===================== ========
+
+Revision B keeps the base's tree; its ECO holds the M7 tracks beside the
+trunk and heads free, so that its readout wires do not slow the tree
+(*Sorocaba-HGA specification*, section 13). Its own figures are in the
+release run's record (*Release 1.3: make signoff, run R15*).
 
 4. Resets and power-up
 ======================
