@@ -458,7 +458,8 @@ cases are listed in the following table.
      - ``make measure-slice measure-top`` on the routed DEFs in R14 (top
        18.5% SLVT), and ``make spare-reach`` on them from commit
        ``5e15bcc``: on R14's routed top it fails (53 cells beyond 57 µm),
-       and on the development layout F9 it passes (51.2 µm, 30.4% SLVT).
+       and on the development layout F9 it passes (51.2 µm, 30.4% SLVT),
+       as it does in release run R15 on the same layout.
    * - F8
      - Revision B's readout stream runs down the M7 band that also carries
        the frozen clock trunk and heads, which have no non-default rule. In
@@ -473,4 +474,5 @@ cases are listed in the following table.
      - Sign-off's ``clocks`` check of ``hga_top_eco``: on the development
        layout F9 with the measure, port-register skew 16.6 ps at SS and the
        trunk's capacitance back to the base's (*Release 1.3: revision B's
-       wires beside the frozen clock tree*); the release run after it.
+       wires beside the frozen clock tree*), and release run R15 on the
+       same layout, SIGNOFF PASS (16.6 ps).

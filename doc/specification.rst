@@ -840,7 +840,9 @@ point. The port buffers that the clock stage puts beside the top's pins come
 after the clusters, so every signal pin counts as a cell to cover too, and
 the reach is judged on the routed layout of each level and revision, port
 buffers and repair cells included. Before this, on release run R14's routed
-top, 53 port buffers of the west strip lay up to 60.2 µm from a cluster. On
+top, 53 port buffers of the west strip lay up to 60.2 µm from a cluster;
+release run R15's routed top has 31 clusters and its farthest cell at
+51.2 µm, in the base and in revision B. On
 the placement of run T13-a the cells alone needed 31 clusters, where a
 cluster at the farthest cell itself, the choice of release 1.2, needed 35. The other
 5 µm of the reach cover the move to the nearest window, searched 8 µm in x
@@ -1901,24 +1903,25 @@ a later change takes the margin away.
 
 The measures' cost and what they reached are given in the following table,
 from release 1.2's run R12 and release 1.3's release runs R13 (commit
-``399c02f``) and R14 (commit ``6cef2bd``), all timed by sign-off at
+``399c02f``), R14 (commit ``6cef2bd``) and R15 (commit ``33b86bf``, the
+release), all timed by sign-off at
 841.7 ps. Power is sign-off's on the workload run at TT at each grade's own
 period.
 
-===================================== ============== ============== ==============
-Figure                                R12            R13            R14
-===================================== ============== ============== ==============
-slice setup at 841.7 ps, SS           -59.0 ps       +40.2 ps       +32.2 ps
-top setup at 841.7 ps, SS             -43.4 ps       -7.7 ps        +35.0 ps
-flat setup at 841.7 ps, SS            -76.2 ps       +20.0 ps       +38.2 ps
-slice cells, routed, spares aside     40,675         42,515         42,338
-top cells, routed, spares aside       13,938         13,686         13,296
-SLVT share, slice / top, routed       11.3% / 22.7%  13.8% / 30.9%  13.7% / 18.5%
-slice power, standard / fast grade    23.16 mW / \-  22.87 / 24.12  22.62 / 23.85
-                                                     mW             mW
-block power, standard / fast grade    188.4 mW / \-  186.1 / 196.5  184.2 / 194.4
-                                                     mW             mW
-===================================== ============== ============== ==============
+===================================== ============== ============== ============== ==============
+Figure                                R12            R13            R14            R15
+===================================== ============== ============== ============== ==============
+slice setup at 841.7 ps, SS           -59.0 ps       +40.2 ps       +32.2 ps       +32.2 ps
+top setup at 841.7 ps, SS             -43.4 ps       -7.7 ps        +35.0 ps       +25.8 ps
+flat setup at 841.7 ps, SS            -76.2 ps       +20.0 ps       +38.2 ps       +29.3 ps
+slice cells, routed, spares aside     40,675         42,515         42,338         42,338
+top cells, routed, spares aside       13,938         13,686         13,296         13,579
+SLVT share, slice / top, routed       11.3% / 22.7%  13.8% / 30.9%  13.7% / 18.5%  13.7% / 30.4%
+slice power, standard / fast grade    23.16 mW / \-  22.87 / 24.12  22.62 / 23.85  22.62 / 23.85
+                                                     mW             mW             mW
+block power, standard / fast grade    188.4 mW / \-  186.1 / 196.5  184.2 / 194.4  184.2 / 194.4
+                                                     mW             mW             mW
+===================================== ============== ============== ============== ==============
 
 The slice's arithmetic stages closed with 2.4 points more SLVT and
 1,663 more cells than in R12, most of them repair buffers. R13 left six
@@ -1939,7 +1942,9 @@ and the third brought the routed top's SLVT share from 33.3% to 18.5% at
 block's power fell by 1.9 and 2.1 mW at the two grades against R13, from
 the slices, whose clock network takes 0.27 mW less at the standard grade;
 the top's own logic rose by 0.06 and 0.07 mW. The share that the swap
-leaves follows the placement, and was 30.4% on a later development layout.
+leaves follows the placement: R15's top, whose spare clusters also cover
+its signal pins (section 7.4), keeps 30.4% SLVT cells and +25.8 ps at the
+fast grade, the figures of release 1.3.
 
 15.6 Views of both grades
 -------------------------

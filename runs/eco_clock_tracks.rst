@@ -109,8 +109,9 @@ the base's.
 ==============
 
 - Revision B on E4 was not signed off whole in development; its ``drc``,
-  ``routing``, ``frozen``, ``ir`` and the rest ran only in the release run
-  that follows this change.
+  ``routing``, ``frozen``, ``ir`` and the rest ran in release run R15, whose
+  revision B is E4's layout byte for byte and ended SIGNOFF PASS
+  (port-register skew 16.6 ps at SS, *Release 1.3: make signoff, run R15*).
 - The base top itself is not protected in the same way: its trunk and heads
   are routed with everything else, and on R14 and F9 the router left the
   next tracks free. Its port-register skew is judged by sign-off on every

@@ -640,3 +640,23 @@ stage does not produce.
      - 0
      - \-
      - eco_clock_tracks.rst
+   * - R15, slices
+     - slice
+     - sign-off, four whole runs (both grades, base and A1)
+     - +31.7 standard / +32.2 fast
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 7,227.9
+     - release_1_3_r15.rst
+   * - R15, tops
+     - top
+     - sign-off, five whole runs (both grades, base, B and A1)
+     - +125.3 standard / +25.8 fast / B +32.1
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 0
+     - 1,647.8
+     - release_1_3_r15.rst

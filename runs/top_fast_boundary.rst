@@ -152,3 +152,9 @@ F9's spare clusters are committed after R14 and change the top's layout;
 the next step is a clean ``make signoff`` of that commit. The thin margins
 are the slice's hold (+4.75 ps in R14) and, on F9, the top's SLVT share
 (30.4%).
+
+Release run R15 (commit ``33b86bf``) laid out F9's top byte for byte and
+signed off all nine configurations: the fast top at +25.8 ps of setup slack
+and +13.7 ps of hold, A1's fast top the same, the standard top at
++125.3 ps, with the top's SLVT share at 30.4% and every routed top cell
+within 51.2 µm of a spare cluster (*Release 1.3: make signoff, run R15*).
