@@ -123,9 +123,10 @@ Port             Dir Width Description
 ``ro_ready``     in  1     record beat accepted
 ``ro_data``      out 128   record beat, from flops
 ``ro_last``      out 1     last beat of the record, from a flop
-``meta_valid``   out 1     one-cycle pulse at the end of a frame, from a flop
-``meta_maxcll``  out 16    MaxCLL, from flops, held between pulses
-``meta_maxfall`` out 16    MaxFALL, from flops, held between pulses
+``meta_valid``   out 1     one-cycle pulse at the end of a frame, from a flop, can come in the
+                           cycle of its record's header
+``meta_maxcll``  out 16    MaxCLL, from flops, held between pulses, not reset
+``meta_maxfall`` out 16    MaxFALL, from flops, held between pulses, not reset
 ``cfg_valid``    in  1     access strobe, one cycle
 ``cfg_sel``      in  1     this slice takes part in the access
 ``cfg_we``       in  1     1 write, 0 read
@@ -235,9 +236,9 @@ Offset   Name             Access Reset        Fields
 0x000    ``ID``           RO     0x48474131   identification
 0x001    ``SLICE_ENABLE`` RW     0xFF         [7:0] one bit a slice, 1 enabled
 0x002    ``SCRATCH``      RW     0            [31:0]
-0x003    ``STATUS``       RO     0            [7:0] bit ``i`` high while slice ``i`` drives
-                                              ``ro_valid``, holds the readout grant or has a beat
-                                              in the port registers
+0x003    ``STATUS``       RO     0            [7:0] bit ``i`` high while slice ``i`` has a
+                                              record waiting or being sent, or a beat in the port
+                                              registers
 ======== ================ ====== ============ =====================================================
 
 5.3 Slice registers
@@ -269,8 +270,8 @@ once.
      - RO
      - no
      - frame number 0
-     - [0] apply pending, [1] accumulating, [2] readout or clear busy, [3]
-       armed, [31:16] frame number
+     - [0] apply pending, [1] accumulating, [2] drain, readout or clear
+       busy, [3] armed, [31:16] frame number
    * - 0x002
      - ``GAMUT_TOL``
      - RW
@@ -578,8 +579,8 @@ address or resource, or states that their order is free.
    * - Shadow write while an apply is pending
      - The value is part of the apply if it is written before the token pixel
        enters S1.
-   * - Shadow write while the token pixel is between S1 and the statistics
-       tap
+   * - Shadow write from the cycle in which the token pixel enters S1 until
+       it reaches the statistics tap
      - Order free. Units downstream of the token may take the new value in
        that frame.
    * - ``sof`` at the tap while the slice is not armed (overrun)
@@ -591,14 +592,15 @@ address or resource, or states that their order is free.
    * - Two updates of one SRAM word in consecutive cycles
      - Each is counted once, through forwarding, at one update a cycle.
    * - ``ro_ready`` held low
-     - The stream holds its beat for as long as needed. A slice whose record
-       waits stays in readout, so a frame that starts meanwhile is skipped.
-       The pixel path and ``fc_*`` are not affected.
+     - The stream holds its beat for as long as needed. A slice stays in
+       readout until the last beat of its record has entered the port
+       registers, which hold two beats, so a frame that starts before then is
+       skipped. The pixel path and ``fc_*`` are not affected.
    * - Records of several slices ready at once
      - Granted in round robin, one whole record at a time.
    * - ``CTRL.readout_en`` changed during a frame
-     - The value when the frame's drain ends decides between readout and
-       clear.
+     - The value 16 cycles before the frame's ``meta_valid`` pulse at the
+       slice, 17 at the block's outputs, decides between readout and clear.
    * - Access to a disabled slice
      - Answered with ``cfg_err``, no effect.
    * - ``SLICE_ENABLE`` written
@@ -609,6 +611,10 @@ address or resource, or states that their order is free.
        the slice is enabled again, with no beat lost or repeated. Pixels that
        were inside the slice come out after it is enabled again, out of time
        with the video, so software changes ``SLICE_ENABLE`` between frames.
+       Pixels presented while the slice clock is stopped are dropped, except
+       the one in the last cycle before it restarts, which is taken. Software
+       clears the slice's ``CTRL.readout_en`` and waits for top ``STATUS`` bit
+       ``i`` to read 0 before it disables slice ``i``.
    * - Write to all slices
      - Written in every enabled slice. Disabled slices are skipped without an
        error and must be written again once enabled. ``cfg_err`` is set if any
@@ -635,20 +641,23 @@ shows.
    * - ``rst_n``
      - The top's core logic leaves reset three ``clk`` edges after the first
        edge that samples ``rst_n`` high, and the slices one edge later. The
-       pixel on ``pix_*`` in the fourth cycle after that first edge is the
-       first one taken, give or take one cycle for the synchronizer. Earlier
-       pixels are ignored. A register request is served normally from the
-       first cycle after the responder leaves reset, and every register reads
-       its reset value. Each slice then clears its macros for 128 cycles, a
-       frame that starts meanwhile is not accumulated, and the first record
-       carries ``first_after_reset``.
+       pixel on ``pix_*`` in the cycle that ends at the third edge after that
+       first edge is the first one taken, or the one a cycle later if the
+       synchronizer resolves late. Earlier pixels are ignored. A register
+       request is served normally from the first cycle after the responder
+       leaves reset, and every register reads its reset value. Each slice
+       then clears its macros for 128 cycles, a frame that starts meanwhile is
+       not accumulated, and the first record carries ``first_after_reset``.
    * - ``reg_rst_n``
      - The front end leaves reset three ``reg_clk`` edges after the first edge
        that samples ``reg_rst_n`` high. A request raised during the reset, or
        in the first cycle after it, after ``cfg_req`` had been low, is served
-       normally. A request that was accepted before the reset and is still high
-       is answered with ``cfg_err`` and no access, and the front end then waits
-       for ``cfg_req`` to fall.
+       normally, except that a request raised in the first three ``reg_clk``
+       cycles after ``reg_rst_n`` falls can be accepted before the front end
+       takes the reset, and is then answered as section 7.3 gives for an
+       accepted request. A request that was accepted before the reset and is
+       still high is answered with ``cfg_err`` and no access, and the front end
+       then waits for ``cfg_req`` to fall.
    * - both
      - Each as above. A request that reaches the core before the core leaves
        reset is answered with ``cfg_err``.

@@ -92,7 +92,10 @@ has already started is finished there once, and its answer is dropped. A request
 that was accepted before the reset and is still high when the front end leaves
 reset is answered with ``cfg_err`` and is never forwarded, because it may
 already have been applied. A request raised after ``cfg_req`` had been low is
-served normally, even in the first cycle after the reset.
+served normally, even in the first cycle after the reset, except that a
+request raised in the first three ``reg_clk`` cycles after ``reg_rst_n`` falls
+can be accepted before the front end takes the reset, and is then answered as
+*Sorocaba-HGA interface*, section 7.3, gives for an accepted request.
 
 The two resets may be asserted together, in any order and with any overlap.
 Each then acts as described above, and no access is applied twice. The outcome
@@ -463,12 +466,14 @@ ARMED       a valid pixel carrying ``sof`` starts ACCUM and is accumulated
 ACCUM       accumulates every valid pixel. The pixel carrying ``eof`` is the
             last, then DRAIN. A ``sof`` in ACCUM ends the frame before that
             pixel, and the new frame is not accumulated
-DRAIN       waits for the update pipelines to empty and the MaxFALL division
-            to finish, pulses ``meta_valid``, then READOUT when
+DRAIN       waits for the update pipelines to empty, then READOUT when
             ``CTRL.readout_en`` is set, CLEAR otherwise
 READOUT     sends one record of a header and 512 data beats and writes zero
             behind every word it reads, then ARMED
 =========== ======================================================================
+
+``meta_valid`` pulses and the header is formed when the MaxFALL division
+finishes, 16 cycles after the last cycle of DRAIN, in READOUT or CLEAR.
 
 The frame number counts every valid ``sof`` at the tap, accumulated or not,
 starting at 1 for the first frame after reset. A header carries the frame
@@ -481,6 +486,8 @@ frame's ``sof`` started ACCUM. The header flags are kept as follows.
 * ``first_after_reset`` is set by the core reset.
 * Both are sticky. They are copied into the next header beat to be formed and
   cleared there, and with readout disabled they are kept from frame to frame.
+  A ``sof`` skipped between a frame's ``eof`` and its ``meta_valid`` pulse may
+  be counted in that frame's header or in the next.
 * ``config_changed`` is set by a table commit that reaches the statistics
   block while the slice is in ACCUM, and cleared when the next frame starts
   accumulating.
@@ -513,17 +520,17 @@ following table.
 Item                                                                         Cycles
 ============================================================================ =======
 Update pipelines empty after the last pixel                                  4
-MaxFALL division, one bit of the 40-bit quotient a cycle                     40
+MaxFALL division, one bit of the 16-bit quotient a cycle                     16
 Eight records of 513 beats, sent back to back                                4,104
 Arbitration, one idle cycle between records                                  8
 Readout pipeline from the SRAM read to ``ro_*``, and the last zero write     8
-**Sum**                                                                      **4,164**
-**Specification**, which leaves 236 cycles (5.4%) of margin                  **4,400**
+**Sum**                                                                      **4,140**
+**Specification**, which leaves 260 cycles (5.9%) of margin                  **4,400**
 ============================================================================ =======
 
 Each slice clears its macros while it reads them, so no clear is added. The
 testbench run ``+test=readout`` checks the figure. With readout disabled, a
-slice is ready for the next frame 128 cycles after DRAIN.
+``sof`` may follow the ``eof`` on ``pix_*`` by 137 cycles.
 
 5. Configuration
 ================
