@@ -264,6 +264,36 @@ ir-sum-bad:
 	$(call bad_case,$(OWN_DIR)/bad/ir_sum.log,MISS rail)
 
 # =============================================================================
+# Register port with the request held after the acknowledge
+# =============================================================================
+
+# A directed bench at the top's ports, on RTL in four states (tests/port)
+REG_HOLD_DIR ?= $(OWN_DIR)/reg_hold
+REG_HOLD_RTL ?= $(RTL_FILES)
+REG_HOLD_BENCH := rtl/models/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tests/port/hga_reg_hold_tb.sv
+
+.PHONY: reg-hold reg-hold-bad
+reg-hold: $(REG_HOLD_RTL) $(REG_HOLD_BENCH)
+	@mkdir -p $(REG_HOLD_DIR)
+	printf '%s\n' $(REG_HOLD_RTL) $(REG_HOLD_BENCH) > $(REG_HOLD_DIR)/files.f
+	$(call rtl_simulation,$(REG_HOLD_DIR)/files.f,hga_reg_hold_tb,$(REG_HOLD_DIR)/simulation.log)
+	@grep -h '^ERROR\|^NOTE\|hga_reg_hold_tb$$\|hga_reg_hold_tb:' $(REG_HOLD_DIR)/simulation.log | head -n 20
+	@tail -n 1 $(REG_HOLD_DIR)/simulation.log | grep -q '^PASS hga_reg_hold_tb$$'
+
+# Bad input: the front end's ANSWER state lowers cfg_ack while the registered
+# request is still high
+REG_HOLD_BAD := $(OWN_DIR)/bad/reg_hold
+
+reg-hold-bad: rtl/hga_reg_frontend.sv tests/port/ack_before_req_low.sed
+	@mkdir -p $(REG_HOLD_BAD)
+	sed -f tests/port/ack_before_req_low.sed rtl/hga_reg_frontend.sv > $(REG_HOLD_BAD)/hga_reg_frontend.sv
+	@cmp -s rtl/hga_reg_frontend.sv $(REG_HOLD_BAD)/hga_reg_frontend.sv && echo "the bad input equals the RTL" || true
+	@$(OWN_MAKE) reg-hold REG_HOLD_DIR=$(REG_HOLD_BAD) \
+	    REG_HOLD_RTL="$(filter-out rtl/hga_reg_frontend.sv,$(RTL_FILES)) $(REG_HOLD_BAD)/hga_reg_frontend.sv" \
+	    > $(REG_HOLD_BAD).log 2>&1 || true
+	$(call bad_case,$(REG_HOLD_BAD).log,cfg_ack fell with cfg_req held high)
+
+# =============================================================================
 # All checks
 # =============================================================================
 
@@ -271,12 +301,12 @@ ir-sum-bad:
 # levels' sign-off reports, so it runs after those runs.
 OWN_LAYOUT_CHECKS := flat-timing clock-insertion scan-shift-slice scan-shift-top xprop \
                      measure-slice measure-top spare-reach
-OWN_CHECKS        := $(OWN_LAYOUT_CHECKS) ir-sum
+OWN_CHECKS        := $(OWN_LAYOUT_CHECKS) ir-sum reg-hold
 
 # Each bad case passes here when its check fails on it. Revision B is a
 # deliverable of the standard grade alone.
 OWN_BAD_CASES := $(if $(filter standard,$(GRADES)),flat-timing-bad) $(if $(filter fast,$(GRADES)),flat-timing-fast-bad) \
-                 clock-insertion-bad scan-shift-bad xprop-bad measure-slice-bad measure-top-bad ir-sum-bad \
+                 clock-insertion-bad scan-shift-bad xprop-bad measure-slice-bad measure-top-bad ir-sum-bad reg-hold-bad \
                  $(if $(filter standard,$(GRADES)),check-eco-sdc-bad)
 
 # $(call run_checks,TARGETS,OUTCOME) : OUTCOME is pass for the checks and

@@ -71,13 +71,17 @@ lane_layout() {
                           --out $BUILD/signoff/bench_top_fast -j 6
 }
 
-# Reference model and unit benches, then revision A1's sources: its model,
-# its testbench's twelve runs under sign-off, its overlay run, and that run
-# on the frozen RTL, which must fail; last the testbench and coverage at the
-# slice's level, which this lane has time for
+# Reference model and unit benches, the register port bench at the top's
+# ports with its bad input (the front end lowering cfg_ack early), then
+# revision A1's sources: its model, its testbench's twelve runs under
+# sign-off, its overlay run, and that run on the frozen RTL, which must fail;
+# last the testbench and coverage at the slice's level, which this lane has
+# time for
 lane_model() {
     step model        make model
     step units        make units
+    step reg_hold     make reg-hold THREADS=2 BUILD=$BUILD
+    step_fails reg_hold_bad  make reg-hold-bad THREADS=2 BUILD=$BUILD
     step model_a1     make model-a1 BUILD=$BUILD
     step bench_a1     make bench-a1 THREADS=2 BUILD=$BUILD
     step overlay_a1   make a1-bench BUILD=$BUILD
@@ -96,7 +100,7 @@ wait
 echo
 passed=$(grep -l '^PASS' "$LOGS"/*.result | wc -l)
 failed=$(grep -l '^FAIL' "$LOGS"/*.result | wc -l)
-expected=18
+expected=20
 if [ $((passed + failed)) -ne $expected ]; then
     echo "ci: $((passed + failed)) of $expected steps left a result"
     failed=$((expected - passed))
