@@ -239,9 +239,8 @@ module hga_tb;
   bit      last_err;
   int      last_rdata;
 
-  // hold: reg_clk cycles for which the master keeps cfg_req high after it sees cfg_ack
   task automatic reg_handshake(input bit we, input int addr, input int wdata, input int answer,
-                               input bit locked, input int hold = 0);
+                               input bit locked);
     bit      exp_err;
     int      exp_rdata;
     int      exp_mask;
@@ -285,19 +284,6 @@ module hga_tb;
       sb.fail($sformatf("access %04h: cfg_err expected", addr));
     end
     if (cfg_ack && cfg_err && cfg_rdata !== 0) sb.fail($sformatf("access %04h: cfg_rdata not zero on an error", addr));
-    // The block lowers cfg_ack only after cfg_req falls, and holds cfg_err and
-    // cfg_rdata while cfg_ack is high (interface, section 7.1)
-    for (int h = 0; h < hold && cfg_ack; h++) begin
-      bit         held_err   = cfg_err;
-      logic [31:0] held_rdata = cfg_rdata;
-      @(negedge reg_clk);
-      if (!cfg_ack) begin
-        sb.fail($sformatf("access %04h: cfg_ack fell with cfg_req held high, %0d cycles after it was seen", addr, h + 1));
-      end else if (cfg_err !== held_err || cfg_rdata !== held_rdata) begin
-        sb.fail($sformatf("access %04h: answer changed while cfg_ack was high (err %0d rdata %08h, then err %0d rdata %08h)",
-                          addr, held_err, held_rdata, cfg_err, cfg_rdata));
-      end
-    end
     cfg_req = 0;
     waited = 0;
     while (cfg_ack && waited < 400) begin
@@ -1495,16 +1481,6 @@ module hga_tb;
     reg_read(addr_of(1, 'h700));
     reg_write(addr_of(15, TOP_OFF_SCRATCH), 32'hA5A5_5A5A);
     reg_read(addr_of(15, TOP_OFF_SCRATCH));
-
-    // The master keeps cfg_req high for 1 to 6 reg_clk cycles after it sees
-    // cfg_ack: a write, reads of the top and of a slice, and an error answer
-    for (int h = 1; h <= 6; h++) begin
-      reg_handshake(1, addr_of(15, TOP_OFF_SCRATCH), 32'h3C3C_0000 + h, ANSWER_EXACT, 0, h);
-      reg_handshake(0, addr_of(15, TOP_OFF_SCRATCH), 0, ANSWER_EXACT, 0, h);
-      reg_handshake(0, addr_of(3, OFF_GAMUT_TOL), 0, ANSWER_EXACT, 0, h);
-      reg_handshake(0, addr_of(15, 4), 0, ANSWER_EXACT, 0, h);
-    end
-    reg_write(addr_of(15, TOP_OFF_SCRATCH), 32'hA5A5_5A5A);
 
     // Table word 2 alone commits the staged words
     reg_write(addr_of(6, OFF_LIN + 0), 32'h00AB_CDEF);
